@@ -3,12 +3,13 @@ ECO := $(BUILD)/eco
 CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts route final gds eco handoff lef liberty netlist spef sdc \
+.PHONY: cts groute route final gds eco handoff lef liberty netlist spef sdc \
         clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
-INPUTS_route = $(BUILD)/4_cts.odb constraints/func.sdc flow/common.tcl flow/route.tcl
+INPUTS_groute = $(BUILD)/4_cts.odb constraints/func.sdc flow/common.tcl flow/groute.tcl
+INPUTS_droute = $(BUILD)/5_1_groute.odb flow/common.tcl flow/droute.tcl
 INPUTS_final = $(BUILD)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/gds.py
 INPUTS_eco = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(wildcard build/signoff/ssbm/parasitics/*.spef) \
@@ -20,7 +21,8 @@ INPUTS_liberty = $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/func.sdc
 $(foreach corner,$(CORNERS),$(eval INPUTS_liberty_$(corner) = $$(INPUTS_liberty)))
 
 $(BUILD)/cts.inputs: $(INPUTS_cts)
-$(BUILD)/route.inputs: $(INPUTS_route)
+$(BUILD)/groute.inputs: $(INPUTS_groute)
+$(BUILD)/droute.inputs: $(INPUTS_droute)
 $(BUILD)/final.inputs: $(INPUTS_final)
 $(BUILD)/gds.inputs: $(INPUTS_gds)
 $(BUILD)/eco.inputs: $(INPUTS_eco)
@@ -33,8 +35,11 @@ $(foreach corner,$(CORNERS),$(BUILD)/liberty_$(corner).inputs): $(INPUTS_liberty
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
-$(BUILD)/5_route.odb: $(BUILD)/route.inputs | $(LOGS)
-	$(TIMED) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+$(BUILD)/5_1_groute.odb: $(BUILD)/groute.inputs | $(LOGS)
+	$(TIMED) $(OPENROAD) flow/groute.tcl > $(LOGS)/5_1_groute.log 2>&1 || (tail -20 $(LOGS)/5_1_groute.log; exit 1)
+
+$(BUILD)/5_route.odb: $(BUILD)/droute.inputs | $(LOGS)
+	$(TIMED) $(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/final.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
@@ -43,6 +48,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs | $(LOGS)
 	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
 cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_groute.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds

@@ -23,8 +23,16 @@ set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # GLOBAL ROUTE
+# In run P4 (one adjustment of 0.25 on every layer) global route had no overflow,
+# with M2 at 25% and M3 at 35% of their resources, M4 at 11% and M5 at 19%, but
+# the first detailed-route pass left 31,134 markers, 87% of them on M2 and M3.
+# M2 and M3 keep more room here for the router's pin access and end-of-line
+# rules, and the sparse M4 and M5 take the wire they give up.
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 
 # global_route stops with an error while any overflow is left, so the block is
@@ -39,7 +47,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+report_worst_slack -max
+report_worst_slack -min
+# Setup repair at global route ran 50 minutes in run P4 and moved the worst slack
+# from -52.7 to -52.0 ps: the misses are in the decimator's accumulation, which
+# sizing cannot close. It runs only when asked for (GROUTE_SETUP_REPAIR=1).
+if {[info exists ::env(GROUTE_SETUP_REPAIR)] && $::env(GROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -verbose
+}
 unset_dont_use [get_lib_cells */HB*]
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -54,36 +69,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 5 > $report_dir/groute_hold.txt
-
-# The globally routed and repaired block is kept, so that detailed routing can be
-# rerun from here without the hour of repair before it.
-write_db $build_dir/5_1_groute.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-
-# ANTENNAS
-# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so
-# this check only confirms that nothing needs repair.
-set antenna_violations [check_antennas -report_file $report_dir/route_antennas.rpt]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations and no diode cell to repair them"
-}
-
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
-
-# FILL
-# Plain fillers only: decaps added after routing can break spacing to the wires.
-# Each gap takes the filler of its neighbours' threshold flavour.
-set fillers {}
-foreach flavor {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
 report_design_area
-write_db $build_dir/5_route.odb
+
+# The globally routed and repaired block, with its guides, is the input of
+# detailed routing, which runs in a session of its own.
+write_db $build_dir/5_1_groute.odb
