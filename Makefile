@@ -97,10 +97,19 @@ ci:
 # SIGN-OFF
 include flow/backend.mk
 
-signoff: $(BUILD)/6_final.gds eco
-	signoff run signoff/ssbm.toml
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/6_final.odb
-	$(MAKE) check-backend
+# Every check runs, and the target fails at the end if any of them failed. The
+# ECO stage is not part of it: its result is signed off with SIGNOFF_DIR=$(BUILD)/eco.
+SIGNOFF_DIR ?= $(BUILD)
+signoff: $(SIGNOFF_DIR)/6_final.gds
+	@failed=""; \
+	signoff run signoff/ssbm.toml -D stage_dir=$(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(SIGNOFF_DIR)/6_final.odb || failed="$$failed floorplan"; \
+	$(MAKE) check-backend FINAL_DIR=$(SIGNOFF_DIR) || failed="$$failed backend"; \
+	SCAN_NETLIST=$(SIGNOFF_DIR)/6_final.v scripts/scan_shift_sim.sh || failed="$$failed scan_shift_sim"; \
+	DB=$(SIGNOFF_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/6_final.spef $(OPENROAD) scripts/scan_passages.tcl || failed="$$failed scan_passages"; \
+	scripts/reset_x_check.sh || failed="$$failed reset_x"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF CHECKS PASSED"
 
 clean:
 	rm -rf $(BUILD)

@@ -110,10 +110,11 @@ slvt-share: $(BUILD)/6_final.odb
 utilization: $(BUILD)/6_final.odb
 	$(OPENROAD) scripts/utilization.tcl
 
-check-backend: $(BUILD)/6_final.odb | $(LOGS)
+FINAL_DIR ?= $(BUILD)
+check-backend: $(FINAL_DIR)/6_final.odb | $(LOGS)
 	@failed=""; \
 	for check in clock_tree_report hold_buffer_area slvt_share utilization; do \
-	  $(OPENROAD) scripts/$$check.tcl > $(LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  DB=$(FINAL_DIR)/6_final.odb $(OPENROAD) scripts/$$check.tcl > $(LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  grep -E "^(clock |utilization |$$check:|FAIL)" $(LOGS)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "BACK-END CHECKS FAILED:$$failed"; exit 1; fi

@@ -1,10 +1,14 @@
 include = "signoff/ssbm.limits.toml"
 design = "design.json"
 
+# The ECO stage's result is signed off with -D stage_dir=build/ssbm/eco.
+[vars]
+stage_dir = "build/ssbm"
+
 [files]
 synth = "build/ssbm/1_synth.v"
-odb = "build/ssbm/6_final.odb"
-gds = "build/ssbm/6_final.gds"
+odb = "$stage_dir/6_final.odb"
+gds = "$stage_dir/6_final.gds"
 
 [[mode]]
 name = "func"
