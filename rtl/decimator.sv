@@ -34,36 +34,43 @@ module decimator #(
   };
 
   logic                product_valid;
-  logic [2:0]          product_phase;
-  logic                product_clear;
   logic                product_output;
   logic [TAG_BITS-1:0] product_tag;
   logic                rotate_next;
   logic                clear_next;
+  logic                split_valid;
+  logic [TAG_BITS-1:0] split_tag;
   logic                closed_valid;
   logic [TAG_BITS-1:0] closed_tag;
   logic [23:0]         closed [2];
+  logic                rounded_valid;
+  logic [TAG_BITS-1:0] rounded_tag;
+  logic [17:0]         rounded [2];
 
   // STAGE FLAGS
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       product_valid <= 1'b0;
+      split_valid <= 1'b0;
       closed_valid <= 1'b0;
+      rounded_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       product_valid <= in_valid;
-      closed_valid <= product_valid && product_output;
-      out_valid <= closed_valid;
+      split_valid <= product_valid && product_output;
+      closed_valid <= split_valid;
+      rounded_valid <= closed_valid;
+      out_valid <= rounded_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_phase <= in_phase;
-    product_clear <= in_clear;
     product_output <= in_output;
     product_tag <= in_tag;
-    closed_tag <= product_tag;
-    out_tag <= closed_tag;
+    split_tag <= product_tag;
+    closed_tag <= split_tag;
+    rounded_tag <= closed_tag;
+    out_tag <= rounded_tag;
   end
 
   // At phase 0 every sum moves one place towards the closing end and sum 3 starts from zero.
@@ -72,14 +79,18 @@ module decimator #(
   assign rotate_next = in_valid && !(rst || flush) && in_phase == 3'd0;
   assign clear_next = in_valid && !(rst || flush) && in_clear;
 
-  assign active = product_valid || closed_valid || out_valid;
+  assign active = product_valid || split_valid || closed_valid || rounded_valid || out_valid;
 
   for (genvar c = 0; c < 2; c++) begin : component
     logic [15:0] sample;
-    logic [95:0] ring [STREAMS-1]; // sum k of a stream in bits 24k, odd places inverted
-    logic [95:0] head;
     logic [95:0] operand;
-    logic [95:0] updated;
+    logic [47:0] low;              // bits 11:0 of each sum
+    logic [3:0]  low_carry;        // carry out of bit 11
+    logic [47:0] high_sum;         // bits 23:12 in carry-save form
+    logic [47:0] high_carry;
+    logic [95:0] resolved;
+    logic [95:0] ring [STREAMS-2]; // sum k of a stream in bits 24k, even places inverted
+    logic [95:0] head;
 
     // PRODUCTS
     // Sum k belongs to output b - 1 + k of block b and takes tap 8k + 7 - phase.
@@ -90,6 +101,12 @@ module decimator #(
       logic [23:0] product_sum;
       logic [23:0] product_carry;
       logic        product_carry_in;
+      logic [23:0] addend;
+      logic [23:0] majority;
+      logic [23:0] save_sum;
+      logic [23:0] save_carry;
+      logic [12:0] low_total;
+      logic [11:0] high_total;
 
       // The outer taps fit in 10 bits and need two Booth digits fewer
       chan_tap_product #(
@@ -104,13 +121,32 @@ module decimator #(
         .carry_in (product_carry_in)
       );
 
-      assign updated[24*k +: 24] = operand[24*k +: 24] + product_sum + product_carry + 24'(product_carry_in);
+      // Operand plus product, with the product's carry in the free bit 0 of the carry row
+      assign addend = operand[24*k +: 24];
+      assign save_sum = addend ^ product_sum ^ product_carry;
+      assign majority = (addend & product_sum) | (addend & product_carry) | (product_sum & product_carry);
+      assign save_carry = {majority[22:0], product_carry_in};
+      assign low_total = {1'b0, save_sum[11:0]} + {1'b0, save_carry[11:0]};
+
+      // SPLIT SUM
+      // The low half is resolved in the first ring place and the high half in the second, so
+      // neither place carries more than a 12-bit adder.
+      always_ff @(posedge clk) begin
+        low[12*k +: 12] <= low_total[11:0];
+        low_carry[k] <= low_total[12];
+        high_sum[12*k +: 12] <= save_sum[23:12];
+        high_carry[12*k +: 12] <= save_carry[23:12];
+      end
+
+      assign high_total = high_sum[12*k +: 12] + high_carry[12*k +: 12] + 12'(low_carry[k]);
+      assign resolved[24*k +: 24] = {high_total, low[12*k +: 12]};
     end
 
     // ACCUMULATION
-    // The ring turns every cycle, so the stream of each slot meets its own sums at the head. The
-    // head place holds the operand already selected for the next cycle.
-    assign head = ring[STREAMS-2];
+    // The ring turns every cycle, so the stream of each slot meets its own sums at the head. With
+    // the split place and the operand it is 16 places long. The head place holds the operand
+    // already selected for the next cycle.
+    assign head = ring[STREAMS-3];
 
     always_ff @(posedge clk) begin
       if (clear_next) begin
@@ -123,33 +159,42 @@ module decimator #(
     end
 
     // Each place takes the inverse of the one before, because the library's flops have only a QN
-    // output and a plain copy would cost an inverter per bit.
+    // output and a plain copy would cost an inverter per bit. The first place is stored inverted
+    // so that the head comes out true.
     always_ff @(posedge clk) begin
-      ring[0] <= updated;
-      for (int s = 1; s < STREAMS - 1; s++) begin
+      ring[0] <= ~resolved;
+      for (int s = 1; s < STREAMS - 2; s++) begin
         ring[s] <= ~ring[s-1];
       end
     end
 
-    assign closed[c] = ring[0][23:0];
+    assign closed[c] = ~ring[0][23:0];
   end
 
   // ROUNDING
   always_ff @(posedge clk) begin
-    out_i <= round_output(closed[0]);
-    out_q <= round_output(closed[1]);
+    rounded[0] <= round_output(closed[0]);
+    rounded[1] <= round_output(closed[1]);
   end
 
-  function automatic logic [15:0] round_output(input logic signed [23:0] value);
-    logic signed [17:0] rounded;
-    rounded = 18'((value + 24'sd32) >>> 6);
-    if (rounded > 18'sd32767) begin
+  // SATURATION
+  always_ff @(posedge clk) begin
+    out_i <= saturate_output(rounded[0]);
+    out_q <= saturate_output(rounded[1]);
+  end
+
+  function automatic logic [17:0] round_output(input logic signed [23:0] value);
+    return 18'((value + 24'sd32) >>> 6);
+  endfunction
+
+  function automatic logic [15:0] saturate_output(input logic signed [17:0] rounded_value);
+    if (rounded_value > 18'sd32767) begin
       return 16'h7fff;
     end
-    if (rounded < -18'sd32768) begin
+    if (rounded_value < -18'sd32768) begin
       return 16'h8000;
     end
-    return rounded[15:0];
+    return rounded_value[15:0];
   endfunction
 
 endmodule

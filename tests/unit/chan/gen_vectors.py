@@ -37,9 +37,9 @@ SCENARIO = [
     dict(data="random", offset=513, good=1, gap=1, idle=0, close=0, abort_at_request=1, grant_delay=3),
     dict(data="random", offset=-5, good=1, gap=4, idle=30, close=0, abort_after=WINDOW_TIMES * STREAMS, abort_delay=300),
     dict(data="random", offset=600, good=1, gap=2, idle=0, close=0, reset_after=3000 * STREAMS),
-    dict(data="tone", offset=-700, good=1, gap=-1, idle=0, close=149),
-    dict(data="random", offset=255, good=0, gap=0, idle=9, close=150),
-    dict(data="edges", offset=1, good=1, gap=-1, idle=0, close=151),
+    dict(data="tone", offset=-700, good=1, gap=-1, idle=0, close=151),
+    dict(data="random", offset=255, good=0, gap=0, idle=9, close=152),
+    dict(data="edges", offset=1, good=1, gap=-1, idle=0, close=153),
 ]
 
 
