@@ -31,6 +31,7 @@ NONE = -1
 SCENARIO = [
     dict(data="random", offset=1023, good=1, gap=5, idle=20, close=3),
     dict(data="edges", offset=-1024, good=0, gap=0, idle=0, close=400),
+    dict(data="full", offset=0, good=1, gap=1, idle=0, close=0),
     dict(data="random", offset=0, good=1, gap=3, idle=700, close=10, busy_symbol=2),
     dict(data="random", offset=-301, good=1, gap=2, idle=0, close=0, abort_after=(SYMBOL_TIMES + 1000) * STREAMS),
     dict(data="tone", offset=77, good=1, gap=0, idle=50, close=0, abort_at_grant=2),
@@ -108,6 +109,13 @@ def window_samples(rng, kind):
         angle = 2 * np.pi * bin_offset * time / GRID_POINTS + rng.random(STREAMS)[None, :]
         xi = np.round(amplitude * np.cos(angle)).astype(np.int64)
         xq = np.round(amplitude * np.sin(angle)).astype(np.int64)
+        return xi, xq
+    # Constant levels near full scale put the outputs just inside the saturation limits.
+    if kind == "full":
+        level = rng.integers(32400, 32768, STREAMS)[None, :]
+        sign = np.where(np.arange(STREAMS) % 2 == 0, 1, -1)[None, :]
+        xi = np.repeat(sign * level, WINDOW_TIMES, axis=0)
+        xq = np.repeat(-sign * level, WINDOW_TIMES, axis=0)
         return xi, xq
     # Runs that follow the tap signs drive the filter into both saturation limits.
     xi = np.zeros((WINDOW_TIMES, STREAMS), dtype=np.int64)
