@@ -117,6 +117,7 @@
    "+test=rst_ring",
    "+test=early_strobe",
    "+test=out_of_band",
+   "+test=full_scale",
    "+test=backpressure",
    "+test=ring_meet",
    "+test=bank_lost"

@@ -31,7 +31,8 @@ WEIGHT = 0x2000
 # SSB 3 of workload falls inside the first window and must be skipped. A target factor sets
 # TARGET to that multiple of the first burst's PB, which makes the boost fall, rise or hold.
 # The bank_lost bins reach about 600 LSB, twice those of the other cases, and a few dozen of
-# its input samples clip at full scale.
+# its input samples clip at full scale. full_scale sits at -6 dBFS RMS, where 7% of its input
+# samples clip and the decimator saturates on both signs of I and Q.
 SETUPS = {
     "workload": dict(cell_id=457, nco_offset=-300, ant_sels=(1,), amplitude=280, snr_db=24,
                      positions={0: FIRST_WINDOW, 1: FIRST_WINDOW + 8768, 2: FIRST_WINDOW + 17536,
@@ -54,6 +55,10 @@ SETUPS = {
                         positions={5: FIRST_WINDOW}, out_of_band_width=40, out_of_band_gain=3.0,
                         gain_mult=420, loop_shift=1, boosts={5: 1},
                         target_factors={5: 3.0}, seed=41),
+    "full_scale": dict(cell_id=721, nco_offset=-150, ant_sels=(3,), amplitude=1400, snr_db=30, gain_range=(0.9, 1.0),
+                       positions={6: FIRST_WINDOW},
+                       gain_mult=20, loop_shift=1, boosts={6: 128},
+                       target_factors={6: 0.8}, seed=73, near_limits=True),
 }
 
 
@@ -86,6 +91,9 @@ CASES = {
     "out_of_band": dict(setup="out_of_band", frames=[dict(ant_sel=0, event=0,
                                                           length=FIRST_WINDOW + model.WINDOW_TIMES + TAIL,
                                                           windows={5: window_key("out_of_band", 0)})]),
+    "full_scale": dict(setup="full_scale", frames=[dict(ant_sel=3, event=0,
+                                                        length=FIRST_WINDOW + model.WINDOW_TIMES + TAIL,
+                                                        windows={6: window_key("full_scale", 0)})]),
     "backpressure": dict(setup="workload", mask=0x03, frames=workload_frames(2)),
     "ring_meet": dict(setup="reset", frames=reset_frames([(1, 0), (1, 0)], (0, 2))),
     "bank_lost": dict(setup="bank_lost", frames=[dict(ant_sel=2, event=case_model.EVENT_WU_HELD,
@@ -123,7 +131,29 @@ class WindowPool:
                 setup["cell_id"], ssb_index, setup["nco_offset"], rng, setup["amplitude"],
                 (gain[antennas] * beam_phase[antennas, ssb_index], delay[antennas]), setup["snr_db"],
                 setup.get("out_of_band_width", 0), setup.get("out_of_band_gain", 1.0))
+            if setup.get("near_limits"):
+                check_limits(key, *self.samples[key], setup["nco_offset"])
         return self.samples[key]
+
+
+# A saturation threshold that is off by up to 128 changes only outputs within 127 LSB of the
+# limit, so a near_limits window must put some useful outputs there as well as at the limit.
+LIMIT_BAND = 127
+
+
+def check_limits(key, xi, xq, nco_offset):
+    ui, uq = model.mix_window(xi, xq, nco_offset)
+    for component, u in (("I", ui), ("Q", uq)):
+        y = model.remove_prefix(model.decimate(u))
+        groups = {
+            "at 32767": y == 32767,
+            "just below 32767": (y < 32767) & (y >= 32767 - LIMIT_BAND),
+            "at -32768": y == -32768,
+            "just above -32768": (y > -32768) & (y <= -32768 + LIMIT_BAND),
+        }
+        for name, hits in groups.items():
+            if not hits.any():
+                raise ValueError(f"window {key}: no useful {component} output of the decimator {name}")
 
 
 # PROGRAMMING
