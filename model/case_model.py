@@ -8,7 +8,8 @@ EVENTS_FB_RESET = (3, 4)
 EVENTS_RING_RESET = (5, 6)
 EVENT_EARLY_STROBE = 7
 EVENT_WU_HELD = 8
-WU_HELD_WINDOWS = 4
+WU_HELD_WINDOWS = 5
+WU_HELD_LOST = 3
 STATUS = 0x0002
 
 
@@ -50,7 +51,8 @@ def case_windows(config, frames):
             raise ValueError(f"frame {number}: a core reset frame must open one window")
         # While wu_ready is held low the loop keeps the first burst, the second
         # waits to be taken and the third keeps its symbol 3 bank, so the
-        # fourth window finds no free bank.
+        # fourth window finds no free bank. wu_ready returns just before the
+        # fifth window, which must find both banks free.
         if frame["event"] == EVENT_WU_HELD:
             starts = [start for _, start in schedule]
             if len(starts) != WU_HELD_WINDOWS or any(b - a != model.WINDOW_TIMES for a, b in zip(starts, starts[1:])):
@@ -101,7 +103,7 @@ def run_case(case_dir, samples=None, trace_window=None, trace=None):
             if event == EVENT_EARLY_STROBE:
                 monitor.drop_bad_window()
                 continue
-            if frame["event"] == EVENT_WU_HELD and position == len(opened[number]) - 1:
+            if frame["event"] == EVENT_WU_HELD and position == WU_HELD_LOST:
                 monitor.lose_burst()
                 monitor.write(STATUS, 1)  # the bench clears BURST_LOST once it reads it set
                 continue

@@ -48,9 +48,9 @@ SETUPS = {
                   gain_mult=75, loop_shift=2, boosts={4: 70},
                   target_factors={4: 0.7}, seed=37),
     "bank_lost": dict(cell_id=612, nco_offset=210, ant_sels=(2,), amplitude=600, snr_db=24, gain_range=(0.9, 1.0),
-                      positions={i: FIRST_WINDOW + i * 8768 for i in range(4)},
-                      gain_mult=30, loop_shift=2, boosts={0: 64, 1: 80, 2: 50, 3: 64},
-                      target_factors={0: 1.2, 1: 0.7, 2: 1.0, 3: 1.0}, seed=61),
+                      positions={i: FIRST_WINDOW + i * 8768 for i in range(5)},
+                      gain_mult=30, loop_shift=2, boosts={0: 64, 1: 80, 2: 50, 3: 64, 4: 110},
+                      target_factors={0: 1.2, 1: 0.7, 2: 1.0, 3: 1.0, 4: 0.9}, seed=61),
     "out_of_band": dict(cell_id=500, nco_offset=-45, ant_sels=(0,), amplitude=110, snr_db=30,
                         positions={5: FIRST_WINDOW}, out_of_band_width=40, out_of_band_gain=3.0,
                         gain_mult=420, loop_shift=1, boosts={5: 1},
@@ -97,8 +97,8 @@ CASES = {
     "backpressure": dict(setup="workload", mask=0x03, frames=workload_frames(2)),
     "ring_meet": dict(setup="reset", frames=reset_frames([(1, 0), (1, 0)], (0, 2))),
     "bank_lost": dict(setup="bank_lost", frames=[dict(ant_sel=2, event=case_model.EVENT_WU_HELD,
-                                                      length=FIRST_WINDOW + 4 * model.WINDOW_TIMES + TAIL,
-                                                      windows={b: window_key("bank_lost", b) for b in range(4)})]),
+                                                      length=FIRST_WINDOW + 5 * model.WINDOW_TIMES + TAIL,
+                                                      windows={b: window_key("bank_lost", b) for b in range(5)})]),
 }
 
 

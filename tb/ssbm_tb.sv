@@ -271,6 +271,7 @@ module ssbm_tb;
   int           windows_ended = 0;
   int           event_pending = 0;
   bit           wu_held = 1'b0;
+  int           held_end_cycle = -1;
   bit           lost_watch = 1'b0;
   real          window_end_time[$];
   int           window_end_beam[$];
@@ -287,6 +288,9 @@ module ssbm_tb;
     window_open = 1'b0;
     event_cycle = -1;
     wu_held = frame_event(frame) == EVENT_WU_HELD;
+    held_end_cycle = -1;
+    if (wu_held)
+      held_end_cycle = 2 * (window_start[frame_first[frame] + frame_windows[frame] - 1] - HELD_RELEASE_LEAD);
     if (frame_event(frame) != 0 && frame_windows[frame] != 0)
       event_cycle = 2 * (window_start[frame_first[frame]] + EVENT_DELAY);
   endfunction
@@ -331,9 +335,14 @@ module ssbm_tb;
       $readmemh(window_file[window], window_data);
       window_open = 1'b1;
       window_cycle = 0;
-      if (frame_event(frame_now) == EVENT_WU_HELD && slot == frame_windows[frame_now] - 1)
+      if (frame_event(frame_now) == EVENT_WU_HELD && slot == HELD_LOST_SLOT)
         lost_watch = 1'b1;
     end
+
+    // wu_ready returns shortly before the last window of a held frame, and
+    // that window must still find both banks free.
+    if (frame_cycle == held_end_cycle)
+      wu_held = 1'b0;
 
     fb_valid = 1'b1;
     fb_ant_sel = frames[frame_now][25:24];
@@ -347,8 +356,6 @@ module ssbm_tb;
       if (window_cycle == WINDOW_CYCLES) begin
         window_open = 1'b0;
         slot = slot + 1;
-        if (slot == frame_windows[frame_now])
-          wu_held = 1'b0;
         window_end_time.push_back($realtime + FB_HALF);
         window_end_beam.push_back(window_index[window]);
         windows_ended = windows_ended + 1;
