@@ -143,13 +143,13 @@ Requests are executed in order. A second request to this node that arrives
 while one is outstanding is dropped. A gap in ``ring_in_valid`` ends a
 packet, and a request cut short is never executed.
 
-=======  =============================================================
+=======  ================================================================================
 Status   Meaning
-=======  =============================================================
+=======  ================================================================================
 0x00     done
-0x01     core in reset; nothing was read or written, read data is 0
+0x01     core in reset; nothing was read or written, read data is 0 (see After a reset)
 0x02     no register at this address; nothing was written, data is 0
-=======  =============================================================
+=======  ================================================================================
 
 While ``rst_ring_n`` is low the ring outputs are low and the node drops any
 packet in flight, also the response to a request already popped by the
@@ -179,7 +179,10 @@ rst_fb_n        A strobe on the 64th clk_fb edge or later is accepted, and
 When a reset pin falls, the outputs of its domain go low at that domain's
 next clock edge or earlier (``ring_out_valid`` for rst_ring_n, ``wu_valid``
 for rst_core_n). A ring request that is inside the core when rst_core_n falls
-gets exactly one answer, either its normal one or status 0x01.
+gets exactly one answer, either its normal one or status 0x01. In that case
+status 0x01 does not mean that nothing was written: a WEIGHT write may already
+have reached the SRAM, whose contents are kept across a core reset, so software
+rewrites any entry whose write was answered 0x01 around a core reset.
 
 Registers
 =========

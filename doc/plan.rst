@@ -344,6 +344,13 @@ The correlator then hands the burst (SSB index, antenna select, sequence) to
 the loop unit. It holds its next post until the loop unit has taken the
 previous one, and it keeps the symbol 3 bank until the post is complete.
 
+The correlator starts symbol 0 as soon as it takes it, since the PSS needs no
+generator. The SSS and DMRS generators start with symbol 0 and are ready
+before symbol 1 arrives. After ``wu_ready`` returns from a stall that lost a
+window, the held burst is posted and the lost window's symbol 0 is released
+in time for a window that opens 80 sample times later to find both banks
+free (the ``bank_lost`` run checks this).
+
 ``CELL_ID`` and the SSB index are sampled when symbol 0 is accepted, and
 symbol 0 always starts a new burst. A symbol 1 to 3 that is not the next one
 expected, or whose window sequence differs from symbol 0's, is released at
