@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report check-floorplan check-floorplan-bad signoff clean FORCE
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad signoff clean FORCE
 
 all: place
 
@@ -79,6 +79,12 @@ check-floorplan-bad: | $(LOGS)
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep MISS $(LOGS)/check_floorplan_bad.log
 	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_floorplan_bad.log
+
+# The [power] source points of the sign-off configuration follow the M9 straps, so they are
+# written again whenever the grid changes; the target shows the difference.
+bump-sources: $(BUILD)/2_floorplan.odb
+	$(OPENROAD) scripts/bump_sources.tcl | sed -n '/^sources/,/^]/p' > $(BUILD)/bump_sources.toml
+	@sed -n '/^sources/,/^]/p' signoff/ssbm.toml | diff - $(BUILD)/bump_sources.toml && echo "bump sources match the grid"
 
 # CI
 ci:
