@@ -54,6 +54,36 @@ dict for {key data_pins} $macro_clocks {
 }
 puts "SRAM clock pins taken off the tree: [dict size $macro_roots]"
 
+# LOCKUP LATCHES OFF THE TREE
+# Left on its net, a lockup latch makes the tree builder clone the clk_dl mux for
+# it alone and balance the clone with a chain of delay buffers ahead of the mux.
+# Each latch is taken off here and hung on a leaf once the tree is built.
+set latch_roots {}
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  dict set latch_roots [$inst getName] [$net getName]
+  $iterm disconnect
+}
+puts "Lockup latches taken off the tree: [dict size $latch_roots]"
+
+# CLOCK GATES AND MUXES
+# Each gate becomes the SLVT x4 cell of the same function, strong enough to drive
+# the first level of its tree directly, so that the root buffer that the tree
+# builder puts after each gate can go once the tree is built. The muxes become
+# SLVT as well.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    $inst swapMaster $gate_master
+  } elseif {[string match *clock_mux* [$inst getName]] && [string match AO22*_L $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+  }
+}
+
 # CLOCK TREES
 # The clock buffers are SLVT, because an LVT tree over the block's 19,000 clk_core
 # sinks is about 45 ps slower at SS, which the 350 ps insertion limit cannot absorb.
@@ -99,6 +129,82 @@ foreach port {clk_core clk_fb clk_dl clk_ring} {
 }
 estimate_parasitics -placement
 repair_clock_nets
+
+# GATE ROOTS
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} continue
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+  }
+  puts "[$inst getName] drives its tree without [$root getName]"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+}
+
+# STRAY SINKS
+# A register that the tree builder hangs on a branching net, between buffers, is
+# clocked one level early. Each one moves to the nearest leaf below that net.
+proc leaves_below {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr buffers
+      }
+    }
+    if {!$buffers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  set leaves [leaves_below $net]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_leaf $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best_leaf
+    puts "[[$iterm getInst] getName] moved from [$net getName] to [$best_leaf getName]"
+  }
+}
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin is fed beside the leaf of the nearest register that drives
@@ -158,43 +264,162 @@ dict for {key entry} $macro_roots {
     continue
   }
 
-  # The SRAM gets a leaf buffer of its own beside its clock pin, fed from the same
-  # branch as its registers' leaf, so that a long wire to the pin spoils neither
-  # the leaf's slew nor the SRAM's.
+  # The SRAM gets a leaf buffer of its own beside its registers' leaf and fed from
+  # the same branch, which then carries no extra wire. Placed at the SRAM's pin, it
+  # took the branch across the bank and slowed the leaves there by 60 ps.
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$sram_count]
   set branch [odb::dbNet_create $block clknet_sram_$sram_count]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$leaf_driver getLocation]
   $buffer setPlacementStatus PLACED
   incr sram_count
   puts "$inst_name/$clock_pin beside the leaf [$best_net getName]"
 }
+
+# LOCKUP LATCHES ON THEIR TREES' LEAVES
+# Each latch joins the nearest leaf of its own tree. The leaf of the flop that
+# feeds it can lie across the block, since the latch is placed by the flop that
+# it feeds, and that wire left a 700 ps slew at the latch.
+dict for {latch_name root_name} $latch_roots {
+  set latch [$block findInst $latch_name]
+  lassign [$latch getLocation] x y
+  set best_net [$block findNet $root_name]
+  set best_distance inf
+  set best_leaf ""
+  foreach leaf [leaves_below $best_net] {
+    set registers [lmap iterm [$leaf getITerms] { expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
+    if {![llength $registers]} continue
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  if {$best_leaf ne ""} {
+    set best_net $best_leaf
+  }
+  [$latch findITerm CLK] connect $best_net
+  puts "$latch_name on [$best_net getName]"
+}
+
 detailed_placement
 
-# TIMING REPAIR
+# BRANCH BALANCE
+# The tree builder pads the earlier of a clock's branches (each gate and the free
+# registers) with delay buffers, but only coarsely, and by its own estimate. Here
+# the branch with the latest register loses its padding, one delay buffer at a
+# time, as long as the clock's skew of late arrivals at SS stays within 60 ps or
+# does not grow.
 set ::clock_tree_built 1
 read_sdc $cts_sdc
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+proc branch_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      } else {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend pins {*}[get_pins -of_objects [get_nets [$net getName]] -filter "direction == input && lib_pin_name == CLK"]
+    }
+  }
+  return $pins
+}
+
+# The padding of a branch is the chain of the tree builder's delay buffers just
+# ahead of its input, each driving the next alone.
+proc padding {input} {
+  set chain {}
+  set driver [[$input getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $chain
+}
+
+set branch_inputs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set branch_inputs $inst [list [$inst findITerm CLK] [branch_pins [[$inst findITerm GCLK] getNet]]]
+  } elseif {[string match clkbuf_regs_0_* $name]} {
+    dict set branch_inputs $inst [list [$inst findITerm A] [branch_pins [[$inst findITerm Y] getNet]]]
+  }
+}
+
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc spread {ranges} {
+  set lows [lmap {branch range} $ranges { lindex $range 0 }]
+  set highs [lmap {branch range} $ranges { lindex $range 1 }]
+  return [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
+
+set delay_step 16.0
+set skew_limit 60.0
+for {set round 1} {$round <= 8} {incr round} {
+  set ranges {}
+  dict for {branch entry} $branch_inputs {
+    dict set ranges $branch [arrival_range [lindex $entry 1]]
+  }
+  puts "balance round $round: [lmap {branch range} $ranges { format "%s %.1f-%.1f" [$branch getName] {*}$range }]"
+  set latest [lindex [lsort -real -decreasing -stride 2 -index {1 1} $ranges] 0]
+  set input [lindex [dict get $branch_inputs $latest] 0]
+  set trial $ranges
+  dict set trial $latest [lmap value [dict get $ranges $latest] { expr {$value - $delay_step} }]
+  if {![llength [padding $input]] || [spread $trial] > max($skew_limit, [spread $ranges])} break
+  set delay [lindex [padding $input] 0]
+  set delay_net [[$delay findITerm Y] getNet]
+  $input disconnect
+  $input connect [[$delay findITerm A] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# TIMING REPAIR
 estimate_parasitics -placement
 
 report_clock_skew > $report_dir/cts_skew_before_repair.txt
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -repair_tns 100 -verbose
+# CTS_REPAIR=0 leaves the repair out, for trials on the tree alone.
+if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -verbose
 
-# The HB delay cells fall under the platform's *xp* bar, so they are freed for hold repair.
-# Hold is repaired with 10 ps to spare, since flat timing at the chip level reads a
-# block's hold a few ps worse than the block alone.
-unset_dont_use [get_lib_cells */HB*]
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -verbose
+  # The HB delay cells fall under the platform's *xp* bar, so they are freed for hold repair.
+  # Hold is repaired with 10 ps to spare, since flat timing at the chip level reads a
+  # block's hold a few ps worse than the block alone.
+  unset_dont_use [get_lib_cells */HB*]
+  set hold_margin 10
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
-detailed_placement
-check_placement -verbose
+  detailed_placement
+  check_placement -verbose
+}
 
 # REPORTS
 estimate_parasitics -placement
