@@ -5,7 +5,8 @@ module chan_tap_product #(
 ) (
   input  logic        clk,
   input  logic [15:0] sample,
-  input  logic [2:0]  phase,
+  input  logic [2:0]  next_phase,          // phase of the next cycle's sample
+  input  logic        next_valid,          // the next cycle's slot holds a sample
   output logic [23:0] sum,                 // product bits 32:9 as sum and carry rows
   output logic [23:0] carry,
   output logic        carry_in             // carry into bit 9
@@ -23,8 +24,10 @@ module chan_tap_product #(
     return offset;
   endfunction
 
-  logic [12:0]               tap;
-  logic [15:0]               coded;
+  logic [12:0]               next_tap;
+  logic [15:0]               next_coded;
+  logic [ROWS-1:0]           one;
+  logic [ROWS-1:0]           two;
   logic [ROWS-1:0]           negative;
   logic [WIDTH-1:0]          negative_bits;
   logic [(ROWS+1)*WIDTH-1:0] rows;
@@ -32,19 +35,29 @@ module chan_tap_product #(
   logic [WIDTH-1:0]          tree_carry;
   logic [9:0]                low;
 
-  // BOOTH ROWS
-  assign tap = TAPS[13*(7-phase) +: 13];
-  assign coded = {{2{tap[12]}}, tap, 1'b0};
+  // DIGIT SELECTS
+  // The selects are decoded from the phase one cycle ahead and registered, so the tap lookup and
+  // the phase fanout stay out of the stage with the carry-save tree. An empty slot gets no digit
+  // at all, which makes its product zero.
+  assign next_tap = TAPS[13*(7-next_phase) +: 13];
+  assign next_coded = {{2{next_tap[12]}}, next_tap, 1'b0};
 
   for (genvar i = 0; i < ROWS; i++) begin : digit
     logic [2:0]  bits;
     logic [16:0] pick;
     logic [16:0] value;
 
-    assign bits = coded[2*i +: 3];
-    assign negative[i] = bits[2] && !(bits[1] && bits[0]);
-    assign pick = bits[1] ^ bits[0] ? {sample[15], sample}
-                : bits == 3'b011 || bits == 3'b100 ? {sample, 1'b0}
+    assign bits = next_coded[2*i +: 3];
+
+    always_ff @(posedge clk) begin
+      one[i] <= next_valid && (bits[1] ^ bits[0]);
+      two[i] <= next_valid && (bits == 3'b011 || bits == 3'b100);
+      negative[i] <= next_valid && bits[2] && !(bits[1] && bits[0]);
+    end
+
+    // BOOTH ROWS
+    assign pick = one[i] ? {sample[15], sample}
+                : two[i] ? {sample, 1'b0}
                 : 17'd0;
     assign value = negative[i] ? ~pick : pick;
     assign rows[i*WIDTH +: WIDTH] = WIDTH'({~value[16], value[15:0]}) << (2 * i);

@@ -115,6 +115,8 @@ module channelizer (
   logic [15:0]               mixed_i;
   logic [15:0]               mixed_q;
   sample_tag_t               mixed_tag;
+  logic                      mixed_next_valid;
+  sample_tag_t               mixed_next_tag;
   logic                      mixer_active;
 
   logic                      decimated_valid;
@@ -277,40 +279,44 @@ module channelizer (
   mixer #(
     .TAG_BITS (SAMPLE_TAG_BITS)
   ) mix (
-    .clk       (clk),
-    .rst       (rst),
-    .flush     (abort),
-    .in_valid  (stage_valid[2]),
-    .in_i      (stage_i[2]),
-    .in_q      (stage_q[2]),
-    .in_cosine (cosine),
-    .in_sine   (sine),
-    .in_tag    (stage_tag[2]),
-    .out_valid (mixed_valid),
-    .out_i     (mixed_i),
-    .out_q     (mixed_q),
-    .out_tag   (mixed_tag),
-    .active    (mixer_active)
+    .clk           (clk),
+    .rst           (rst),
+    .flush         (abort),
+    .in_valid      (stage_valid[2]),
+    .in_i          (stage_i[2]),
+    .in_q          (stage_q[2]),
+    .in_cosine     (cosine),
+    .in_sine       (sine),
+    .in_tag        (stage_tag[2]),
+    .out_valid     (mixed_valid),
+    .out_i         (mixed_i),
+    .out_q         (mixed_q),
+    .out_tag       (mixed_tag),
+    .next_valid    (mixed_next_valid),
+    .next_tag      (mixed_next_tag),
+    .active        (mixer_active)
   );
 
   decimator #(
     .TAG_BITS (OUTPUT_TAG_BITS)
   ) decimate (
-    .clk       (clk),
-    .rst       (rst),
-    .flush     (abort),
-    .in_valid  (mixed_valid),
-    .in_i      (mixed_i),
-    .in_q      (mixed_q),
-    .in_phase  (mixed_tag.phase),
-    .in_clear  (mixed_tag.clear),
-    .in_output (mixed_tag.closes),
-    .in_tag    ({mixed_tag.stream, mixed_tag.useful, mixed_tag.first, mixed_tag.address, mixed_tag.symbol}),
-    .out_valid (decimated_valid),
-    .out_i     (decimated_i),
-    .out_q     (decimated_q),
-    .out_tag   (decimated_tag),
-    .active    (decimator_active)
+    .clk           (clk),
+    .rst           (rst),
+    .flush         (abort),
+    .in_valid      (mixed_valid),
+    .in_i          (mixed_i),
+    .in_q          (mixed_q),
+    .in_phase      (mixed_tag.phase),
+    .in_clear      (mixed_tag.clear),
+    .in_output     (mixed_tag.closes),
+    .in_tag        ({mixed_tag.stream, mixed_tag.useful, mixed_tag.first, mixed_tag.address, mixed_tag.symbol}),
+    .in_next_valid (mixed_next_valid),
+    .in_next_phase (mixed_next_tag.phase),
+    .out_valid     (decimated_valid),
+    .out_i         (decimated_i),
+    .out_q         (decimated_q),
+    .out_tag       (decimated_tag),
+    .active        (decimator_active)
   );
 
   // PACK AND FILL

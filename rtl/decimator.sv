@@ -14,6 +14,8 @@ module decimator #(
   input  logic                in_clear,    // n = 0, no open sum yet
   input  logic                in_output,   // the oldest sum closes with this sample
   input  logic [TAG_BITS-1:0] in_tag,
+  input  logic                in_next_valid, // in_valid and in_phase of the next cycle
+  input  logic [2:0]          in_next_phase,
 
   output logic                out_valid,
   output logic [15:0]         out_i,
@@ -95,7 +97,7 @@ module decimator #(
     // PRODUCTS
     // Sum k belongs to output b - 1 + k of block b and takes tap 8k + 7 - phase.
     // An empty slot multiplies zero, so its sums pass the adders unchanged.
-    assign sample = !in_valid ? 16'd0 : c == 0 ? in_i : in_q;
+    assign sample = c == 0 ? in_i : in_q;
 
     for (genvar k = 0; k < SUMS; k++) begin : tap
       logic [23:0] product_sum;
@@ -113,12 +115,13 @@ module decimator #(
         .TAPS (TAPS[8*13*k +: 8*13]),
         .ROWS (k == 0 || k == SUMS - 1 ? 5 : 7)
       ) product (
-        .clk      (clk),
-        .sample   (sample),
-        .phase    (in_phase),
-        .sum      (product_sum),
-        .carry    (product_carry),
-        .carry_in (product_carry_in)
+        .clk        (clk),
+        .sample     (sample),
+        .next_phase (in_next_phase),
+        .next_valid (in_next_valid),
+        .sum        (product_sum),
+        .carry      (product_carry),
+        .carry_in   (product_carry_in)
       );
 
       // Operand plus product, with the product's carry in the free bit 0 of the carry row

@@ -17,6 +17,8 @@ module mixer #(
   output logic [15:0]         out_i,
   output logic [15:0]         out_q,
   output logic [TAG_BITS-1:0] out_tag,
+  output logic                next_valid,  // out_valid and out_tag of the next cycle
+  output logic [TAG_BITS-1:0] next_tag,
   output logic                active
 );
 
@@ -56,6 +58,8 @@ module mixer #(
   end
 
   assign out_valid = valid[1];
+  assign next_valid = valid[0] && !(rst || flush);
+  assign next_tag = tag;
   assign active = |valid;
 
   // BOOTH ROWS
