@@ -39,6 +39,10 @@ module reader (
 
   localparam int ENTRIES = ssbm_pkg::WINDOW_ENTRIES;
 
+  logic [16:0]      desc_q;              // head descriptor, one cycle late
+  logic             desc_seen_q;         // the head was already there in the last cycle
+  logic             desc_present;
+  logic             desc_arriving;
   logic             desc_close;
   logic             desc_good;
   logic [14:0]      desc_count;
@@ -66,21 +70,42 @@ module reader (
   logic             ev_bad_window_q;
   logic             ev_burst_lost_q;
 
-  // DESCRIPTOR FIELDS
-  assign desc_close = desc_data[16];
-  assign desc_good = desc_data[15];
-  assign desc_count = desc_data[14:0];
+  // DESCRIPTOR HEAD
+  // The head is registered and acted on one cycle after the FIFO shows it, which keeps the FIFO's
+  // read multiplexer out of the window control. The live valid still gates it, because a clk_fb
+  // reset empties the FIFO without a pop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_seen_q <= 1'b0;
+    end else begin
+      desc_seen_q <= desc_valid & ~desc_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_q <= desc_data;
+  end
+
+  assign desc_present = desc_valid & desc_seen_q;
+  assign desc_arriving = desc_valid & ~desc_seen_q;
+
+  assign desc_close = desc_q[16];
+  assign desc_good = desc_q[15];
+  assign desc_count = desc_q[14:0];
   assign full_window = desc_count == 15'(ENTRIES);
 
   // WINDOW CONTROL
   // A window ends when its closing descriptor is at the head and as many
   // entries have been handed out as it counts. A clk_fb reset shows up as
   // either FIFO being held and cuts the window short.
+  // No entry is started in the cycle a descriptor arrives, since its count
+  // is not known yet and the entry may belong to the next window.
   assign lost = active_q & (entry_held | desc_held);
-  assign start = ~active_q & desc_valid & ~desc_close;
-  assign stray = ~active_q & desc_valid & desc_close;
-  assign ended = desc_valid & desc_close & (desc_count == entries_q);
-  assign can_take = active_q & entry_valid & ~ended & (entries_q != 15'(ENTRIES)) & ~lost;
+  assign start = ~active_q & desc_present & ~desc_close;
+  assign stray = ~active_q & desc_present & desc_close;
+  assign ended = desc_present & desc_close & (desc_count == entries_q);
+  assign can_take = active_q & entry_valid & ~ended & ~(desc_arriving & (sample_q == 3'd0))
+                    & (entries_q != 15'(ENTRIES)) & ~lost;
   assign advance = ~smp_valid_q | smp_ready;
   assign load = advance & can_take;
   assign finish = active_q & ended & ~smp_valid_q & ~lost;
@@ -112,9 +137,9 @@ module reader (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      win_ssb <= desc_data[8:6];
-      win_ant_sel <= desc_data[5:4];
-      win_seq <= desc_data[3:0];
+      win_ssb <= desc_q[8:6];
+      win_ant_sel <= desc_q[5:4];
+      win_seq <= desc_q[3:0];
     end
   end
 

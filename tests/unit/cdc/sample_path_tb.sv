@@ -584,6 +584,24 @@ module sample_path_tb;
     run_valid(2 * POS0 + ENTRIES + 10);
     wait_windows(done + 1, 300);
 
+    // The channelizer stalls over the end of a window cut by a gap until the next
+    // window has opened and overflowed, so the reader meets a closing and an
+    // opening descriptor queued back to back
+    // SSB 2 is enabled only once its position from the last strobe has passed.
+    $display("case: closing and opening descriptors queued");
+    done = windows_done;
+    strobe(2'd1);
+    expect_window(SHORT, 0, 1, 3, POS0);
+    expect_window(SHORT, 2, 1, 4, POS2);
+    run_valid(2 * POS0 + 2000);
+    cfg_ssb_mask = 8'b0000_0101;
+    smp_ready = 1'b0;
+    gap(70);
+    run_valid(2 * (POS2 - POS0) - 2000 + 400);
+    smp_ready = 1'b1;
+    run_valid(200);
+    wait_windows(done + 2, 300);
+
     run_valid(100);
     if (expected.size() != 0) begin
       fail($sformatf("%0d expected windows never came", expected.size()));
