@@ -113,6 +113,8 @@ and hands one sample a cycle to the channelizer, streams 0 to 15 in order for
 each sample time. After the last entry it waits for the closing descriptor
 and passes its good flag to the channelizer. A macro read takes one cycle,
 and the reader keeps a two-entry output buffer so that it reads ahead.
+The reader acts on a descriptor one cycle after it reaches the head of the
+descriptor FIFO, and starts no new entry in the cycle of its arrival.
 
 Channelizer (clk_core)
 ======================
@@ -573,7 +575,7 @@ post (16 read-merge-writes)         200
 total                               5,140
 ==================================  =======
 
-The workload run measures 5,028 cycles to the first wu update, against the
+The workload run measures 5,046 cycles to the first wu update, against the
 limit of 10,000.
 
 
