@@ -50,6 +50,7 @@ module reader (
 
   logic             active_q;
   logic [14:0]      entries_q;           // entries handed out in this window
+  logic [14:0]      entries_plus_q;      // entries_q + 1, a cycle late
   logic [2:0]       sample_q;            // next sample of the head entry
   logic [7:0][31:0] samples;
   logic [31:0]      head_sample;
@@ -123,6 +124,14 @@ module reader (
     end
   end
 
+  // ENTRY COUNT
+  // The count steps at most once in eight cycles and never in the first eight
+  // of a window, so its successor is formed a cycle late from the register.
+  // Only a select is then left behind the load decision.
+  always_ff @(posedge clk) begin
+    entries_plus_q <= entries_q + 15'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       entries_q <= '0;
@@ -130,7 +139,7 @@ module reader (
     end else if (load) begin
       sample_q <= sample_q + 3'd1;
       if (sample_q == 3'd7) begin
-        entries_q <= entries_q + 15'd1;
+        entries_q <= entries_plus_q;
       end
     end
   end
