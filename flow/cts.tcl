@@ -272,9 +272,27 @@ dict for {key entry} $macro_roots {
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
   $buffer setLocation {*}[$leaf_driver getLocation]
   $buffer setPlacementStatus PLACED
+  # Where the leaf lies more than 15 um from the pin, the branch ends in a second
+  # buffer at the pin, since the wire alone left 114 ps of slew at the SRAM clock
+  # pins at TT (run P5), against 60 ps for a clock pin in ASAP7.
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  if {abs($leaf_x - $x) + abs($leaf_y - $y) > [ord::microns_to_dbu 15.0]} {
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clkbuf_sram_pin_$sram_count]
+    set pin_net [odb::dbNet_create $block clknet_sram_pin_$sram_count]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $branch
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    set macro_box [$macro getBBox]
+    set pin_x [expr {$x < [$macro_box xMin] + [$macro_box getDX] / 2 ? [$macro_box xMin] - [ord::microns_to_dbu 1.0] : [$macro_box xMax] + [ord::microns_to_dbu 0.2]}]
+    $pin_buffer setLocation $pin_x $y
+    $pin_buffer setPlacementStatus PLACED
+    puts "$inst_name/$clock_pin fed by a buffer at its pin, [format %.1f [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]] um from the leaf"
+  } else {
+    $iterm connect $branch
+  }
   incr sram_count
   puts "$inst_name/$clock_pin beside the leaf [$best_net getName]"
 }
@@ -301,6 +319,10 @@ dict for {latch_name root_name} $latch_roots {
   }
   if {$best_leaf ne ""} {
     set best_net $best_leaf
+    # The latch moves beside its leaf's buffer: its clock wire from a leaf across the
+    # block gave 353 ps of slew at the latch (run P5), over Liberty's 320 ps, while
+    # its data wires carry shift paths with microseconds of setup slack.
+    $latch setLocation {*}[[[$best_leaf getFirstOutput] getInst] getLocation]
   }
   [$latch findITerm CLK] connect $best_net
   puts "$latch_name on [$best_net getName]"
