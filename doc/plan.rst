@@ -622,3 +622,13 @@ Subcarriers  Offset (kHz)    Gain (dB)       Nearest alias (kHz)  Rejection (dB)
 The worst rejection is 2.3 dB at subcarrier 0, from the alias at +4.08 MHz.
 The PSS and SSS occupy subcarriers 56 to 182, where the rejection is at least
 15 dB, and the PBCH DMRS spans the whole SSB.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``b1d4914``, whose last RTL change is the
+reader's registered entry-count successor (``73fd9b0``). The freeze follows
+the routed run P5 and the placed and clock-tree run P6, whose remaining
+misses lie in the clock trees, hold repair, the power grid and the
+constraints, not in the RTL. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

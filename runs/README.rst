@@ -61,6 +61,26 @@ estimate.
      - 31,134 router markers after the first pass
      - 118,751
      - 17,819
+   * - `p5_route <p5_route.rst>`_
+     - ``f36839c``
+     - detailed route, final database, GDS; sign-off run cut off
+     - -30.2 (extracted)
+     - -0.48
+     - -5.17 ps at FF; 890 hold buffers at global route
+     - 0
+     - 0 router violations; sign-off drc on 140 of 696 windows
+     - not read
+     - 33,818 (design area, macros included)
+   * - `p6_global_route <p6_global_route.rst>`_
+     - ``5fe70e9``
+     - global route
+     - -44.66 (global route)
+     - -6.11
+     - +10.00 ps; 5,703 hold buffers after the tree, 572 at global route
+     - 0
+     - not run
+     - not read
+     - 33,821 (design area, macros included)
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.
