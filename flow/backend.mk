@@ -3,12 +3,13 @@ ECO := $(BUILD)/eco
 CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts groute route final gds eco handoff lef liberty netlist spef sdc \
+.PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc \
         clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
-INPUTS_groute = $(BUILD)/4_cts.odb constraints/func.sdc flow/common.tcl flow/groute.tcl
+INPUTS_shift = $(BUILD)/4_cts.odb constraints/shift.sdc flow/common.tcl flow/shift_hold.tcl
+INPUTS_groute = $(BUILD)/4_shift.odb constraints/func.sdc flow/common.tcl flow/groute.tcl
 INPUTS_droute = $(BUILD)/5_1_groute.odb flow/common.tcl flow/droute.tcl
 INPUTS_final = $(BUILD)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/gds.py
@@ -21,6 +22,7 @@ INPUTS_liberty = $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/func.sdc
 $(foreach corner,$(CORNERS),$(eval INPUTS_liberty_$(corner) = $$(INPUTS_liberty)))
 
 $(BUILD)/cts.inputs: $(INPUTS_cts)
+$(BUILD)/shift.inputs: $(INPUTS_shift)
 $(BUILD)/groute.inputs: $(INPUTS_groute)
 $(BUILD)/droute.inputs: $(INPUTS_droute)
 $(BUILD)/final.inputs: $(INPUTS_final)
@@ -35,6 +37,9 @@ $(foreach corner,$(CORNERS),$(BUILD)/liberty_$(corner).inputs): $(INPUTS_liberty
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
+$(BUILD)/4_shift.odb: $(BUILD)/shift.inputs | $(LOGS)
+	$(TIMED) $(OPENROAD) flow/shift_hold.tcl > $(LOGS)/4_2_shift_hold.log 2>&1 || (tail -20 $(LOGS)/4_2_shift_hold.log; exit 1)
+
 $(BUILD)/5_1_groute.odb: $(BUILD)/groute.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/groute.tcl > $(LOGS)/5_1_groute.log 2>&1 || (tail -20 $(LOGS)/5_1_groute.log; exit 1)
 
@@ -48,6 +53,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs | $(LOGS)
 	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
 cts: $(BUILD)/4_cts.odb
+shift-hold: $(BUILD)/4_shift.odb
 groute: $(BUILD)/5_1_groute.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb

@@ -3,7 +3,7 @@ set_thread_count $threads
 suppress_message STA 1212
 
 # DESIGN AND CORNERS
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_shift.odb
 define_corners slow fast
 foreach lib [corner_libs SS] {
   read_liberty -corner slow $lib
