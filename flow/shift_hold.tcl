@@ -40,6 +40,73 @@ set_case_analysis 1 [get_ports scan_mode]
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN CLOCK BALANCE
+# The trees' own insertion delays differ by up to 280 ps at FF, and hold buffers on
+# the crossings for that much skew broke their functional one-period bound. Each mux
+# whose tree is earlier than clk_core's gets a chain of buffers on its scan_clk pin
+# instead, until the mean register arrivals at SS agree, which leaves the functional
+# clocks as they are.
+proc tree_clock_pins {mux} {
+  set pins {}
+  set nets [list [[[ord::get_db_block] findInst $mux] findITerm Y]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the gated
+# registers have no arrival in shift and are left out.
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set core_pins [tree_clock_pins u_core_clock_mux.u_clock_ao22]
+set target [mean_arrival $core_pins]
+puts [format "clk_core tree in shift: mean arrival %.1f ps at SS" $target]
+set scan_delay_cell BUFx4_ASAP7_75t_SL
+set delay_count 0
+foreach tree {fb dl ring} {
+  set mux u_${tree}_clock_mux.u_clock_ao22
+  set pins [tree_clock_pins $mux]
+  set arrival [mean_arrival $pins]
+  set step 0.0
+  while {$arrival < $target - max($step, 5.0) / 2} {
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $mux/B1] \
+      -buffer_name scan_clk_delay$delay_count -net_name scan_clk_delay_net$delay_count
+    incr delay_count
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_arrival $pins]
+    set step [expr {$arrival - $previous}]
+    if {$step <= 0} break
+  }
+  puts [format "clk_%s tree in shift: mean arrival %.1f ps at SS after %d delay buffers in all" $tree $arrival $delay_count]
+}
+detailed_placement
+estimate_parasitics -placement
+
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 > $report_dir/shift_hold_before.txt
 
