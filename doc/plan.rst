@@ -433,6 +433,14 @@ and SRAM clock pins are left out. The clock buffers are SLVT, not LVT, because
 the block is twice its planned size and the longer trunks need the faster
 cells. They are under 2% of the cells.
 
+In shift, scan_clk drives all four trees, so every crossing becomes a path
+inside one clock whose skew is the difference between two trees' insertion
+delays. We balance the trees on the scan side of their muxes: the clk_fb,
+clk_dl and clk_ring muxes take scan_clk through a buffer chain that brings
+their registers' mean arrival at SS to clk_core's. The functional clocks do not
+pass through these chains. Hold buffers then cover only the spread inside the
+trees, and the crossings keep their functional bound of one period.
+
 Clock gates (``clock_gate``, an ICG cell with its test enable on
 ``scan_en``) stop the channelizer, the FFT, the correlator and the loop unit
 while they have no work. Each gate's enable is its own unit's pending work
