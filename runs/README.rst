@@ -81,6 +81,16 @@ estimate.
      - not run
      - not read
      - 33,821 (design area, macros included)
+   * - `p7_route <p7_route.rst>`_
+     - ``e5168e1``
+     - detailed route, final database, GDS, full sign-off run
+     - -24.8 (sign-off)
+     - -0.36
+     - func -7.9 ps at FF, shift -15.2 ps at FF; 3.68% hold buffers
+     - 0
+     - 0 router violations; sign-off drc 144 markers (V8) on 140 of 696 windows
+     - 118,845
+     - 33,846 (design area, macros included)
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.

@@ -121,9 +121,108 @@ After repair (553 hold buffers, func, SS and FF together)::
 
 Hold repair left 4.16 ps (RSZ-0064) for the ECO stage.
 
-Detailed route
-==============
+Detailed route and final database
+=================================
 
-Detailed routing started from this database on 4 threads and held about
-38 GB. Its first pass ended with 12,840 markers. This page is written while
-it runs; its outcome is not recorded yet.
+Detailed routing (4 threads, about 38 GB) ran 5,893 s and ended clean::
+
+   Start 0th optimization iteration ... Completing 100% with 12840 violations.
+   Start 3rd optimization iteration ... Completing 100% with 0 violations.
+
+The final stage took 166 s and the GDS 15 s. Timing of the final stage, with
+its own extraction (SS and FF, func, scan_en free)::
+
+   tns max -359.72
+   worst slack max -24.85
+   worst slack min -7.85
+   Design area 33846 um^2 55% utilization.
+
+.. image:: ssbm_routed.png
+   :width: 450
+
+The picture is the routed block (``scripts/layout_picture.py`` on
+``6_final.def``).
+
+Own checks on the routed block
+==============================
+
+=====================  ==========================================================  ======
+Check                  Result                                                      Verdict
+=====================  ==========================================================  ======
+clock_tree_report      clk_core 360.1 ps at SS (limit 350), skew 84.2, 83.2 and     MISS
+                       85.9 ps at SS, TT and FF (limit 80); clk_fb 225.0 ps and
+                       53.9 ps, clk_dl 286.2 and 58.7, clk_ring 128.9 and 15.6 at SS
+hold_buffer_area       6,485 buffers, 660.5 um2 of 17,939.2 um2, 3.68% (10%)        pass
+slvt_share             8,400 of 118,845 cells, 7.1% (32%)                           pass
+utilization            53.0% at the start, 55.1% final (at most 65%)                pass
+scan_shift_sim         16 chains, 20,803 flops, lengths 1,045 to 1,447, intact      pass
+scan_passages          one passage (chain 15, clk_dl to clk_ring, with its latch),  pass
+                       +5,120.5 ps shift hold at FF with the routed SPEF
+reset_x_check          11,056 output samples known over 300 clk_ring cycles         pass
+=====================  ==========================================================  ======
+
+Sign-off run
+============
+
+``signoff run signoff/ssbm.toml --record -j 11`` on this build, both modes
+and all three corners. Its misses:
+
+- slack: setup func SS -24.8 ps (57 endpoints, 0.36 ns in all), hold func FF
+  -7.9 ps (6 endpoints), hold shift FF -15.2 ps (13 endpoints) and TT -3.2 ps
+  (2). Shift hold on the FIFO pointers, -327 ps in P5, is now within 16 ps.
+- clocks: clk_core port skew 53.7 to 57.5 ps against 50 ps at the wu port
+  registers (the late north-east corner of the free registers' tree), and
+  one register clock pin at 72.2 ps of slew at TT against 60 ps.
+- electrical: u_fft_clock_gate.u_icg/ENA at 0.34 ns against 0.32 ns at SS.
+  The clock muxes, 0.43 ns in P5, pass.
+- drc (140 of 696 windows): V8.S.1-2 and V8.W.1 in the grid's M8 to M9 via
+  arrays, 144 markers in all.
+- ir: 4.92% on VDD and 4.59% on VSS against 2.5%.
+- rtl: 384 registers' next states differ, all through 1,346 registers whose
+  names synthesis changed (flattened multi-dimensional arrays).
+
+Passed at this commit: lock, size, structure, bench, antenna, design,
+crossings (func; shift is not searched), coverage, equiv, placement, lvs,
+gatesim, grid, power, parasitics, corners, mutants, macros, sdc,
+constrained, exceptions, routing and goals. The run took 50 minutes. Its
+verdict was SIGNOFF FAIL, because sixteen rows of ``signoff/pending``, left
+from P5, had nothing under them to fail; those rows are removed, and the
+figures it wrote to ``runs/signoff.csv`` stand::
+
+   setup_slack_ns=-0.024849 hold_slack_ns=-0.015168 power_mw=119.07
+   cell_area_um2=17939 wire_length_um=8.4454e+05 timed_endpoints=88052
+
+Worst paths (``build/signoff/ssbm/timing/MODE/CORNER``), shortened::
+
+   func SS setup, -24.8 ps
+   Startpoint: u_correlator.g_lane[0].u_lane.s5_z_power4[6]_reg (clk_core)
+   Endpoint: u_correlator.g_lane[0].u_lane.term_sq[23]_reg (clk_core)
+     0.3371 ^ ...s5_z_power4[6]_reg/CLK (SDFHx1_ASAP7_75t_L)
+     0.5242 v hold20369/Y (HB4xp67_ASAP7_75t_R)
+     ... 24 cells, MAJ, AO, OR4, AND5, XNOR ...
+     1.2921 v ...term_sq[23]_reg/D
+                                       -0.0248   slack (VIOLATED)
+
+   func FF hold, -7.9 ps
+   Startpoint: u_symbol_bank.gen_sram[2].u_sram.addr_q[4]_reg (clk_core)
+   Endpoint: u_symbol_bank.gen_sram[2].u_sram.u_macro (fakeram_256x128, hold 50 ps)
+     0.2918 data arrival time, 0.2997 data required time
+                                       -0.0079   slack (VIOLATED)
+
+   shift FF hold, -15.2 ps
+   Startpoint: u_settings_fifo.rbin_q[2]_reg (clk_fb tree, through 5 scan_clk delay buffers)
+   Endpoint: u_settings_fifo.u_rgray_sync.stage1_q[2]_reg (clk_core tree)
+     0.3220 data arrival time, 0.3372 data required time
+                                       -0.0152   slack (VIOLATED)
+
+The shift miss shows the limit of balancing the trees by their mean arrival
+at SS: at FF the clk_fb chain and tree arrive 45 ps before the clk_core leaf
+of this synchronizer.
+
+Not done in this run
+====================
+
+The ECO stage (``make eco``) was not run on this database, so the setup and
+hold misses above are those of the flow without it. The clk_core tree, the
+grid's M8 to M9 vias and the static drop need changes ahead of routing and a
+new run.
