@@ -186,8 +186,13 @@ crossings (func; shift is not searched), coverage, equiv, placement, lvs,
 gatesim, grid, power, parasitics, corners, mutants, macros, sdc,
 constrained, exceptions, routing and goals. The run took 50 minutes. Its
 verdict was SIGNOFF FAIL, because sixteen rows of ``signoff/pending``, left
-from P5, had nothing under them to fail; those rows are removed, and the
-figures it wrote to ``runs/signoff.csv`` stand::
+from P5, had nothing under them to fail; those rows are removed. The whole run was then repeated
+on the same build with ``-j 15`` (35 minutes)::
+
+   SIGNOFF OPEN ssbm (not signed off): 22 passed; open: rtl, ir, drc, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both runs wrote the same figures to ``runs/signoff.csv``::
 
    setup_slack_ns=-0.024849 hold_slack_ns=-0.015168 power_mw=119.07
    cell_area_um2=17939 wire_length_um=8.4454e+05 timed_endpoints=88052
