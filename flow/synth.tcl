@@ -18,6 +18,13 @@ read_slang --top $design_name --keep-hierarchy --ignore-assertions {*}[dict get 
 setattr -unset init
 hierarchy -check -top $design_name
 
+# ARRAY REGISTERS
+# Arrays are mapped to word registers before synth, whose memory passes would merge the words into
+# wider ones and number their bits anew. The netlist-to-RTL proof pairs registers by name, so each
+# flop must keep its RTL name (ring[7][94]).
+yosys proc
+memory_map
+
 # GENERIC GATES, BY UNIT
 synth -top $design_name -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design_name -run fine:check -noabc
