@@ -94,6 +94,99 @@ proc bridge_is_clear {net y x0 x1} {
   return 1
 }
 
+# A macro's own stack to M9 can stand under a bridge, and a bridge cut beside its V8
+# cut broke V8 spacing and width in run P7. Cuts within 0.06 um of an M8 shape of
+# the grid are left out.
+proc near_m8_shape {y x} {
+  global pads half_width
+  set reach [ord::microns_to_dbu 0.08]
+  set row [row_of $y]
+  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $pads $near]} continue
+    foreach pad [dict get $pads $near] {
+      lassign $pad - left bottom right top
+      if {$right > $x - $reach && $left < $x + $reach && $top > $y - $half_width && $bottom < $y + $half_width} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# RAIL STACKS
+# Between straps the M1 and M2 rails carry a cell's current up to 6 um, at about
+# 28 ohm/um, and a rail that ends at a macro up to 12 um. Two clock buffers at such
+# an end dropped 34 mV in run P7, against 17.5 mV. Each rail therefore also meets
+# its M8 rail through a stack halfway between its net's straps and near each end
+# beside a macro, with the vias and fill that pdngen uses for the stacks under the
+# straps.
+set stack_vias {}
+foreach name {VIA23 VIA34 VIA45} {
+  lappend stack_vias [$tech findVia $name]
+}
+foreach name {via5_6_24_32_1_1_58_66 via6_7_1600_54_1_1_66_66 via7_8_1600_54_1_1_78_78} {
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    error "pdngen made no $name, which the rail stacks copy"
+  }
+  lappend stack_vias $via
+}
+set stack_fill {}
+foreach {layer half_x half_y} {M4 0.042 0.012 M6 0.027 0.027 M7 0.016 0.035} {
+  lappend stack_fill [$tech findLayer $layer] [ord::microns_to_dbu $half_x] [ord::microns_to_dbu $half_y]
+}
+
+proc add_rail_stack {swire x y} {
+  global stack_vias stack_fill
+  foreach via $stack_vias {
+    odb::dbSBox_create $swire $via $x $y STRIPE
+  }
+  foreach {layer half_x half_y} $stack_fill {
+    odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+      [expr {$x + $half_x}] [expr {$y + $half_y}] DRCFILL
+  }
+}
+
+proc rail_stack_places {net x0 x1} {
+  global straps core
+  set clearance [ord::microns_to_dbu 1.0]
+  set inset [ord::microns_to_dbu 0.3]
+  set centres {}
+  foreach strap $straps {
+    lassign $strap strap_net left right
+    if {$strap_net eq $net} {
+      lappend centres [expr {($left + $right) / 2}]
+    }
+  }
+  set centres [lsort -integer $centres]
+  set places {}
+  foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+    lappend places [expr {($left + $right) / 2}]
+  }
+  if {$x0 > [$core xMin]} {
+    lappend places [expr {$x0 + $inset}]
+  }
+  if {$x1 < [$core xMax]} {
+    lappend places [expr {$x1 - $inset}]
+  }
+  set kept {}
+  foreach x $places {
+    if {$x < $x0 + $inset || $x > $x1 - $inset} continue
+    set clear 1
+    foreach centre $centres {
+      if {abs($centre - $x) < $clearance} { set clear 0 }
+    }
+    foreach other $kept {
+      if {abs($other - $x) < $clearance} { set clear 0 }
+    }
+    if {$clear} {
+      lappend kept $x
+    }
+  }
+  return $kept
+}
+
+set stacks 0
 set cut_pitch [ord::microns_to_dbu 0.114]
 set cut_margin [ord::microns_to_dbu 0.04]
 set gaps 0
@@ -126,15 +219,21 @@ dict for {y segments} $rails {
         lassign $strap strap_net left right
         if {$strap_net ne $net || $left < $x0 || $right > $x1} continue
         for {set cut [expr {$left + $cut_margin}]} {$cut <= $right - $cut_margin} {incr cut $cut_pitch} {
+          if {[near_m8_shape $y $cut]} continue
           odb::dbSBox_create $swire $via89 $cut $y STRIPE
           incr cuts
         }
+      }
+    } else {
+      foreach x [rail_stack_places $net $x0 $x1] {
+        add_rail_stack $swire $x $y
+        incr stacks
       }
     }
     odb::dbSBox_create $swire $m8 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] FOLLOWPIN
   }
 }
-puts "M8 rails on [dict size $rails] rows, $bridges of $gaps gaps bridged, $cuts V8 cuts"
+puts "M8 rails on [dict size $rails] rows, $bridges of $gaps gaps bridged, $cuts V8 cuts, $stacks rail stacks"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
