@@ -206,6 +206,130 @@ foreach net [$block getNets] {
   }
 }
 
+# WIDE LEAVES
+# Some leaf clusters of the tree builder span 70 um, which leaves 19 ps of wire
+# behind the leaf buffer and over 60 ps of slew at its farthest clock pins at TT.
+# Such a leaf is halved along its longer side, and the second half gets a copy of
+# the leaf buffer, fed from the same net.
+proc compare_location {axis first second} {
+  return [expr {[lindex [[$first getInst] getLocation] $axis] - [lindex [[$second getInst] getLocation] $axis]}]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc is_register_clock {iterm} {
+  return [expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+    && ![string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  set registers [lmap iterm $loads { expr {[is_register_clock $iterm] ? $iterm : [continue]} }]
+  if {[llength $registers] < 2 || [llength $registers] != [llength $loads]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > [ord::microns_to_dbu 50.0]} {
+    lappend wide_leaves [list $driver $registers [expr {[$box dx] >= [$box dy] ? 0 : 1}]]
+  }
+}
+
+set split_count 0
+foreach entry $wide_leaves {
+  lassign $entry driver registers axis
+  set sorted [lsort -command [list compare_location $axis] $registers]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+  set copy_net [odb::dbNet_create $block clknet_split_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[centre [lrange $sorted $half end]]
+  $copy setPlacementStatus PLACED
+  $driver setLocation {*}[centre [lrange $sorted 0 $half-1]]
+  incr split_count
+}
+puts "Wide leaves split: $split_count"
+
+# LEAF GROUP BUFFERS
+# The tree builder stops splitting an H-tree on the mean count of sinks per branch,
+# so a dense corner's last branch net can drive many leaf buffers over a long wire
+# (22 over 173 um for the free clk_core registers in the north-east, 54 ps later
+# than the rest at SS). Every net above the leaf buffers therefore gets one more
+# level, a buffer for each group of its leaf buffers within 40 um. A group more
+# than 50 um from the driver gets its buffer halfway, to halve the wire's delay.
+proc leaf_groups {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 8 && $width + $height <= [ord::microns_to_dbu 40.0]} {
+    return [list $iterms]
+  }
+  set sorted [lsort -command [list compare_location [expr {$width >= $height ? 0 : 1}]] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 $half-1]] [leaf_groups [lrange $sorted $half end]]]
+}
+
+proc is_leaf_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[is_register_clock $iterm]} { return 1 }
+  }
+  return 0
+}
+
+set parent_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set leaf_inputs [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" && [is_leaf_buffer [$iterm getInst]] ? $iterm : [continue]} }]
+  if {[llength $leaf_inputs]} {
+    lappend parent_nets [list $net $leaf_inputs]
+  }
+}
+
+set group_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set group_count 0
+foreach entry $parent_nets {
+  lassign $entry net leaf_inputs
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach group [leaf_groups $leaf_inputs] {
+    set buffer [odb::dbInst_create $block $group_master clkbuf_group_$group_count]
+    set group_net [odb::dbNet_create $block clknet_group_$group_count]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lassign [centre $group] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 50.0]} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr group_count
+  }
+}
+puts "Leaf group buffers: $group_count on [llength $parent_nets] nets"
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin is fed beside the leaf of the nearest register that drives
 # one of its inputs. A leaf qualifies only if buffers alone lead back to the pin's
