@@ -14,7 +14,7 @@ INPUTS_droute = $(BUILD)/5_1_groute.odb flow/common.tcl flow/droute.tcl
 INPUTS_final = $(BUILD)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_gds = $(BUILD)/6_final.def flow/gds.py
 INPUTS_eco = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(wildcard build/signoff/ssbm/parasitics/*.spef) \
-             constraints/func.sdc flow/common.tcl flow/eco.tcl
+             constraints/func.sdc constraints/shift.sdc flow/common.tcl flow/eco_shift.tcl flow/eco.tcl
 INPUTS_eco_final = $(ECO)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_eco_gds = $(ECO)/6_final.def flow/gds.py
 INPUTS_lef = $(BUILD)/6_final.odb flow/common.tcl flow/views.tcl
@@ -63,6 +63,7 @@ gds: $(BUILD)/6_final.gds
 # The ECO works on a copy of the routed block in its own folder, and its final
 # database and GDS are written there, so that the frozen flow's files stay as built.
 $(ECO)/5_route.odb: $(BUILD)/eco.inputs | $(LOGS)
+	$(TIMED) $(OPENROAD) flow/eco_shift.tcl > $(LOGS)/7_eco_shift.log 2>&1 || (tail -20 $(LOGS)/7_eco_shift.log; exit 1)
 	$(TIMED) $(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(BUILD)/eco_final.inputs | $(LOGS)

@@ -16,8 +16,9 @@ foreach lib [corner_libs FF] {
 }
 # Sign-off's own extraction, which adds the via resistance, is read where a run on
 # this database has left one, since the ECO aims at its figures.
+set parasitics_dir [expr {[info exists ::env(PARASITICS_DIR)] ? $::env(PARASITICS_DIR) : "build/signoff/ssbm/parasitics"}]
 foreach {corner kit_corner} {slow SS fast FF} {
-  set spef build/signoff/ssbm/parasitics/$kit_corner.spef
+  set spef $parasitics_dir/$kit_corner.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/6_final.odb]} {
     set spef $build_dir/6_final.spef
   }
@@ -57,6 +58,103 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# FAR CLOCK SINKS
+# The tree builder can leave a register on a leaf whose buffer stands far away, and
+# the wire then breaks the 60 ps clock slew limit at TT (u_channelizer.oscillator.
+# octant_address[3]_reg, 79 um from its leaf and 72 ps in run P7, against 20 to 33 ps
+# on the rest of that leaf). A register whose clock pin sees more than 65 ps at SS
+# moves to the nearest leaf below the same gate or root, or gets a buffer halfway
+# where its own leaf is the nearest.
+proc branch_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[is_register [$iterm getInst]]} {
+      incr registers
+    } else {
+      incr buffers
+    }
+  }
+  if {$registers && !$buffers} {
+    dict lappend leaves [branch_root $net] $net
+  }
+}
+
+set slew_limit 65.0
+set far_nets {}
+set far_buffers 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![is_register [$iterm getInst]]} continue
+  set net [$iterm getNet]
+  set root [branch_root $net]
+  if {![dict exists $leaves $root]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set best_net $net
+  set best_distance inf
+  foreach other [dict get $leaves $root] {
+    lassign [[[$other getFirstOutput] getInst] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $other
+    }
+  }
+  if {$best_net eq $net} {
+    # No other leaf lies nearer, so the wire gets a buffer halfway.
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set middle [list [ord::dbu_to_microns [expr {($leaf_x + $x) / 2}]] [ord::dbu_to_microns [expr {($leaf_y + $y) / 2}]]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pin -location $middle \
+      -buffer_name clkbuf_far$far_buffers -net_name clknet_far$far_buffers
+    [$iterm getNet] setSigType CLOCK
+    puts "[[$iterm getInst] getName] gets a buffer halfway to its leaf [$net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+    incr far_buffers
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best_net
+  dict set far_nets [$net getName] $net
+  dict set far_nets [$best_net getName] $best_net
+  puts "[[$iterm getInst] getName] moved from [$net getName] to [$best_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+}
+
+# SHIFT HOLD
+# The delay cells that flow/eco_shift.tcl found for the shift hold misses go in again
+# here, pin by pin, ahead of the functional repair, which then sees them.
+set channel [open $eco_dir/shift_hold.txt]
+set index 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign $line pin cells
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name shift_eco$index -net_name shift_eco_net$index
+    incr index
+  }
+}
+close $channel
+puts "shift hold delay cells: $index"
+
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
@@ -74,6 +172,9 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -slack
   incr leftover
 }
 puts "leftover hold endpoints given a delay cell: $leftover"
+
+puts [format "after the repair: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -109,6 +210,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $far_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
