@@ -433,6 +433,14 @@ and SRAM clock pins are left out. The clock buffers are SLVT, not LVT, because
 the block is twice its planned size and the longer trunks need the faster
 cells. They are under 2% of the cells.
 
+The tree builder stops splitting its H-tree on the mean number of sinks per
+branch, so in a dense corner one net drives many leaf buffers over a long
+wire. We therefore add one buffer level above the leaf buffers after the
+tree is built, one buffer for each group of leaf buffers within 40 um, and
+halve every leaf wider than 50 um. On the P7 placement this took clk_core's
+skew at SS from 77 to 46 ps and brought the wu port registers to within
+25 ps of the tree's mean arrival (placement parasitics).
+
 In shift, scan_clk drives all four trees, so every crossing becomes a path
 inside one clock whose skew is the difference between two trees' insertion
 delays. We balance the trees on the scan side of their muxes: the clk_fb,
