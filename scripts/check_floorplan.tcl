@@ -312,7 +312,8 @@ if {[llength $floating]} {
 
 # SCAN CHAINS
 # Each chain is followed from scan_in through SI and the lockup latches to scan_out. A link may pass
-# through buffers that repair added, so each step searches the buffer tree behind a net.
+# through buffers that repair added, and on a routed block through hold delay cells, so each step
+# searches the buffer tree behind a net.
 proc successor {net} {
   set queue [list $net]
   while {[llength $queue]} {
@@ -334,7 +335,7 @@ proc successor {net} {
       if {[string match DLL* $master] && $pin eq "D"} {
         return [list latch $inst]
       }
-      if {[string match BUF* $master]} {
+      if {[string match BUF* $master] || [string match HB* $master]} {
         lappend buffers [[$inst findITerm Y] getNet]
       }
     }
