@@ -91,6 +91,16 @@ estimate.
      - 0 router violations; sign-off drc 144 markers (V8) on 140 of 696 windows
      - 118,845
      - 33,846 (design area, macros included)
+   * - `p8_route <p8_route.rst>`_
+     - ``d0bc8a5``
+     - detailed route, final database, GDS, full sign-off run
+     - -14.9 (sign-off)
+     - -0.04
+     - func -1.3 ps at FF, shift -18.8 ps at SS; 2.91% hold buffers
+     - 0
+     - 0 router violations; sign-off drc 0 judged markers on 140 of 696 windows
+     - 116,727
+     - 33,712 (design area, macros included)
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.
