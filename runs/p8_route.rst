@@ -142,8 +142,16 @@ rtl, drc and clocks each failed on their stale row alone. crossings failed
 because its Gray pointer entry still named ``rbin_q[2]``, which P7's
 synthesis had merged with the top read Gray bit and which now stays apart.
 The entry was corrected and ``--only crossings`` passes. The rows are
-removed and the verdict below is that of this run, which was not repeated
-for lack of time.
+removed. The verdict below is that of this run, which was not repeated for
+lack of time. The run took 54 minutes, 46 of them in the routing check::
+
+   SIGNOFF FAIL ssbm (not signed off): 21 passed; failed: rtl, crossings, drc, clocks;
+   open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote its figures to ``runs/signoff.csv``::
+
+   setup_slack_ns=-0.014925 hold_slack_ns=-0.018786 power_mw=118.98
+   cell_area_um2=17805 wire_length_um=8.4702e+05 timed_endpoints=88028
 
 Not done in this run
 ====================
