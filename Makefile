@@ -79,6 +79,7 @@ check-floorplan-bad: | $(LOGS)
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep MISS $(LOGS)/check_floorplan_bad.log
 	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_floorplan_bad.log
+	grep "MISS.*differs from the frozen" $(LOGS)/check_floorplan_bad.log
 
 # The [power] source points of the sign-off configuration follow the M9 straps, so they are
 # written again whenever the grid changes; the target shows the difference.

@@ -50,8 +50,11 @@ set slvt_share_max 0.32
 
 # FLOORPLAN
 set site asap7sc7p5t
+# The outline is frozen from the RTL freeze (b1d4914) on: the die that 53% starting utilization at
+# an aspect ratio of 1.2 gave then (66,917 um2). Chip integration plans with it and with the pin
+# positions, so it no longer follows the netlist; the floorplan reports the utilization that results.
+set die_size {237.168 282.150}
 set target_utilization 0.53
-set aspect_ratio 1.2
 set core_margin 5.67
 set macro_halo 2.0
 set pin_channel 15.0

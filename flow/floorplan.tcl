@@ -31,11 +31,9 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {sqrt(($cell_area + $macro_area) / $target_utilization / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {floor($core_width * $aspect_ratio / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

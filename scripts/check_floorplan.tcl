@@ -7,6 +7,7 @@ proc miss {text} {
 set utilization_target 0.53
 set utilization_tolerance 0.01
 set aspect_max 1.2
+set die_area_max 67000.0
 set top_signal_layer 7
 set supply_layers {M8 M9}
 set rail_layers_allowed {M1 M2}
@@ -20,9 +21,6 @@ namespace eval settings {
 }
 if {abs($settings::target_utilization - $utilization_target) > $utilization_tolerance} {
   miss "settings: utilization $settings::target_utilization, target $utilization_target"
-}
-if {$settings::aspect_ratio > $aspect_max} {
-  miss "settings: aspect ratio $settings::aspect_ratio above $aspect_max"
 }
 foreach layer [concat $settings::signal_layers $settings::clock_layers] {
   if {![regexp {^M(\d)$} $layer -> level] || $level > $top_signal_layer} {
@@ -67,6 +65,14 @@ proc um {value} {
 
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
+# The outline is frozen: chip integration plans with it, so the die must equal the settings' die_size.
+lassign $settings::die_size frozen_width frozen_height
+if {$frozen_width * $frozen_height > $die_area_max} {
+  miss [format "outline: frozen die %.3f x %.3f um is over %.0f um2" $frozen_width $frozen_height $die_area_max]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || abs([um [$die dx]] - $frozen_width) > 0.0005 || abs([um [$die dy]] - $frozen_height) > 0.0005} {
+  miss [format "outline: die %.3f x %.3f um differs from the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+}
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]

@@ -79,3 +79,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_post_cycles"
 max = 10000
+
+# Outline at RTL freeze: 53% starting utilization of cells after scan and macros
+[[goal]]
+figure = "die_area_um2"
+max = 67000

@@ -1,5 +1,5 @@
 set target_utilization 0.60
-set aspect_ratio 1.5
+set die_size {100.0 140.0}
 set signal_layers {M2 M8}
 set clock_layers {M4 M9}
 set rail_layers {M1 M2}
