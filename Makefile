@@ -8,7 +8,7 @@ export TIMING_DRIVEN ?= 1
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 OPENROAD = openroad -no_init -exit
-TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s"
+TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad signoff clean FORCE

@@ -1,12 +1,24 @@
 source flow/common.tcl
-# Detailed routing took 41 GB on 4 threads in run P4, so it keeps 4 threads on
-# this 48 GB machine.
-set_thread_count 4
+set_thread_count 8
 
 # Detailed routing runs in a session of its own, on the guides stored with the
 # globally routed block, so that the timing data of the repair is not held in
 # memory beside the router's.
 read_db $build_dir/5_1_groute.odb
+
+# GCELL GRID
+# The router keeps every worker of a batch (up to 1,024 of them, each 7 GCells square) with its
+# grid graph until the batch is written back. On the 0.57 um grid of global routing that held
+# 26 MB a worker and peaked at 38 to 47 GB. Workers on a 1.14 um grid number 266 a batch: the
+# first pass then peaked at 20 GB, took 24 minutes instead of 36 and left 3,371 markers instead
+# of 27,347. Every guide edge of the finer grid lies inside a coarser GCell, so no guide is lost.
+set grid [[ord::get_db_block] getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set step [expr {2 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
+$grid resetGrid
+$grid addGridPatternX 0 [expr {($columns + 1) / 2}] $step
+$grid addGridPatternY 0 [expr {($rows + 1) / 2}] $step
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
