@@ -40,13 +40,15 @@ module ssbm_tb;
     end
   end
 
+  // clk_ring and scan_clk change on falling clk_core edges, so their edges
+  // add no time steps of their own to the simulation.
   initial begin
-    #1.3;
+    #1.0;
     forever #5.0 clk_ring = ~clk_ring;
   end
 
   initial begin
-    #2.9;
+    #3.0;
     forever #5.0 scan_clk = ~scan_clk;
   end
 
@@ -364,7 +366,10 @@ module ssbm_tb;
     frame_cycle = frame_cycle + 1;
   endtask
 
+  int unsigned fb_falls = 0;
+
   always @(negedge clk_fb) begin
+    fb_falls = fb_falls + 1;
     if (fb_run && !fb_done)
       fb_step();
     else
@@ -681,7 +686,8 @@ module ssbm_tb;
 
   task automatic check_bursts();
     for (int burst = 0; burst < bursts_total; burst++) begin
-      wait (wu_count >= UPDATES_PER_BURST * (burst + 1));
+      while (wu_count < UPDATES_PER_BURST * (burst + 1))
+        @(negedge clk_ring);
       for (int s = 0; s < STREAMS; s++)
         for (int word = 0; word < 4; word++)
           read_result(int'(post_entry[STREAMS * burst + s]), word);
@@ -754,7 +760,8 @@ module ssbm_tb;
     int first;
     int entry;
     first = UPDATES_PER_BURST * (bursts_total - 1);
-    wait (bursts_seen == bursts_total);
+    while (bursts_seen != bursts_total)
+      @(negedge clk_ring);
     for (int s = 0; s < STREAMS; s++) begin
       entry = update_entry(first + s) ^ 1;
       partner_written[entry] = 32'h3C5A_0F96 ^ (32'(entry) * 32'h0107_0B0D);
@@ -796,7 +803,8 @@ module ssbm_tb;
   task automatic watch_lost();
     logic [7:0]  status;
     logic [31:0] data;
-    wait (lost_watch);
+    while (!lost_watch)
+      @(negedge clk_ring);
     while (!lost_seen && !fb_done) begin
       ring.access(1'b0, ADDR_STATUS, 32'h0, status, data);
       if (status != STATUS_DONE)
@@ -809,6 +817,16 @@ module ssbm_tb;
         ring.idle(200);
       end
     end
+  endtask
+
+  // Settings written over the ring reach the ingest a few clk_fb cycles later.
+  // Every wait in the bench polls on clk_ring, because Verilator checks each
+  // distinct awaited event on every time step of the run.
+  task automatic settle_fb(input int cycles);
+    int unsigned start;
+    start = fb_falls;
+    while (fb_falls - start < cycles)
+      @(negedge clk_ring);
   endtask
 
   // RESETS IN MID-TRAFFIC
@@ -859,14 +877,14 @@ module ssbm_tb;
         fail($sformatf("read while rst_core_n is low: status %02h data %08h", status, data));
     end
 
-    wait (core_resets != resets && rst_core_n);
+    while (core_resets == resets || !rst_core_n)
+      @(negedge clk_ring);
     @(negedge clk_ring);
     while (core_ring_edges < 7)
       @(negedge clk_ring);
     $display("NOTE config written again from clk_ring edge %0d after rst_core_n rose", core_ring_edges + 1);
     apply_config(1'b1);
-    repeat (32) @(negedge clk_fb);
-    @(negedge clk_ring);
+    settle_fb(32);
     config_pending = 1'b0;
   endtask
 
@@ -898,7 +916,9 @@ module ssbm_tb;
     fork
       pulse(2, width);
     join_none
-    wait (ring.ring_resets != resets);
+    do
+      @(negedge clk_ring);
+    while (ring.ring_resets == resets);
     if (ring.response_ready)
       $display("NOTE %0.0f ns: rst_ring_n low for %0.0f ns, request in flight answered before it", $realtime, width);
     else
@@ -909,7 +929,6 @@ module ssbm_tb;
     ring.abandon();
 
     // Bytes that arrive while the node is in reset must vanish.
-    @(negedge clk_ring);
     if (width > 100.0) begin
       ring.idle(10);
       ring.send_unanswered(ADDR_NCO_OFFSET);
@@ -917,7 +936,8 @@ module ssbm_tb;
       ring.send_foreign(1'b0);
     end
 
-    wait (rst_ring_n);
+    while (!rst_ring_n)
+      @(negedge clk_ring);
     @(negedge clk_ring);
     while (ring_edges < 7)
       @(negedge clk_ring);
@@ -931,7 +951,8 @@ module ssbm_tb;
   initial begin
     int kind;
     forever begin
-      wait (event_pending != 0);
+      while (event_pending == 0)
+        @(negedge clk_ring);
       kind = event_pending;
       event_pending = 0;
       ring.acquire(1'b1);
@@ -952,7 +973,8 @@ module ssbm_tb;
   real run_limit = 0.0;
 
   initial begin
-    wait (run_limit > 0.0);
+    while (run_limit == 0.0)
+      @(negedge clk_ring);
     #(run_limit);
     fail($sformatf("watchdog: still running after %0.0f ns (%0d of %0d updates, %0d of %0d read-backs)",
                    run_limit, wu_count, expect_wu.size(), readbacks_done, bursts_total));
@@ -988,7 +1010,7 @@ module ssbm_tb;
     apply_config(1'b0);
     if (test_name == "single")
       check_config();
-    repeat (32) @(negedge clk_fb);
+    settle_fb(32);
     ring.foreign_enabled = 1'b1;
     fb_run = 1'b1;
 
@@ -1018,7 +1040,8 @@ module ssbm_tb;
       join_none
     end
 
-    wait (fb_done);
+    while (!fb_done)
+      @(negedge clk_ring);
     waited = 0;
     while (wu_count < expect_wu.size()) begin
       @(negedge clk_ring);
@@ -1027,7 +1050,8 @@ module ssbm_tb;
         fail($sformatf("%0d of %0d wu updates after the last frame", wu_count, expect_wu.size()));
     end
     ring.idle(300);
-    wait (readbacks_done == bursts_total && (!meet_run || meet_done) && (!weight_meet_run || weight_meet_done));
+    while (readbacks_done != bursts_total || (meet_run && !meet_done) || (weight_meet_run && !weight_meet_done))
+      @(negedge clk_ring);
     if (weight_meet_run)
       check_meet_weights();
 
