@@ -120,7 +120,8 @@
    "+test=full_scale",
    "+test=backpressure",
    "+test=ring_meet",
-   "+test=bank_lost"
+   "+test=bank_lost",
+   "+test=rst_core_ring"
   ]
  },
  "spec": "doc/plan.rst",

@@ -11,6 +11,7 @@ import stimulus
 FIRST_WINDOW = 320
 TAIL = 800
 SINGLE_IDLE = 4300
+RING_ONLY_FRAME = 1500
 ANTENNAS = 64
 BEAMS = 8
 
@@ -99,6 +100,8 @@ CASES = {
     "bank_lost": dict(setup="bank_lost", frames=[dict(ant_sel=2, event=case_model.EVENT_WU_HELD,
                                                       length=FIRST_WINDOW + 5 * model.WINDOW_TIMES + TAIL,
                                                       windows={b: window_key("bank_lost", b) for b in range(5)})]),
+    "rst_core_ring": dict(setup="reset", mask=0x00, frames=[dict(ant_sel=1, event=0, length=RING_ONLY_FRAME,
+                                                                  windows={})]),
 }
 
 

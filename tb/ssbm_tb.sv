@@ -829,9 +829,16 @@ module ssbm_tb;
       @(negedge clk_ring);
   endtask
 
+  // The register file is back at its defaults after a core reset.
+  task automatic restore_config();
+    apply_config(1'b1);
+    settle_fb(32);
+    config_pending = 1'b0;
+  endtask
+
   // RESETS IN MID-TRAFFIC
-  task automatic pulse(input int which, input real width);
-    #2.0;
+  task automatic pulse(input int which, input real delay, input real width);
+    #(delay);
     case (which)
       0: rst_core_n = 1'b0;
       1: rst_fb_n = 1'b0;
@@ -861,7 +868,7 @@ module ssbm_tb;
     config_pending = 1'b1;
     posted_base = bursts_seen;
     fork
-      pulse(0, width);
+      pulse(0, 2.0, width);
     join_none
     ring.collect(status, data, 1'b0);
     $display("NOTE %0.0f ns: rst_core_n low for %0.0f ns, request in flight answered with status %02h",
@@ -883,9 +890,7 @@ module ssbm_tb;
     while (core_ring_edges < 7)
       @(negedge clk_ring);
     $display("NOTE config written again from clk_ring edge %0d after rst_core_n rose", core_ring_edges + 1);
-    apply_config(1'b1);
-    settle_fb(32);
-    config_pending = 1'b0;
+    restore_config();
   endtask
 
   task automatic fb_reset_event(input real width);
@@ -895,7 +900,7 @@ module ssbm_tb;
     cut_armed = frame_now + 1 < frames.size();
     $display("NOTE %0.0f ns: rst_fb_n low for %0.0f ns", $realtime + 2.0, width);
     fork
-      pulse(1, width);
+      pulse(1, 2.0, width);
     join_none
     ring.collect(status, data, 1'b0);
     if (status != STATUS_DONE || data != ID_VALUE)
@@ -914,7 +919,7 @@ module ssbm_tb;
     ring.launch(1'b0, ADDR_CELL_ID, 32'h0);
     resets = ring.ring_resets;
     fork
-      pulse(2, width);
+      pulse(2, 2.0, width);
     join_none
     do
       @(negedge clk_ring);
@@ -946,6 +951,139 @@ module ssbm_tb;
     ring.collect(status, data, 1'b0);
     if (status != STATUS_DONE || data != ID_VALUE)
       fail($sformatf("read of ID on the 8th clk_ring edge after the reset: status %02h data %08h", status, data));
+  endtask
+
+  // CORE RESET DURING A REQUEST
+  // rst_core_n falls while a read of CELL_ID, or a write of a WEIGHT entry,
+  // is inside the core: popped by the register file and not yet answered.
+  // The times count from the falling clk_ring edge after the request's last
+  // byte, and scripts/reset_sweep.sh moves them with plusargs.
+  localparam real READ_RESET_NS = 18.5;
+  localparam real WRITE_RESET_NS = 20.5;
+  localparam logic [15:0] RESET_WEIGHT_ENTRY = 16'h00A5;
+
+  bit request_reset_run = 1'b0;
+  bit request_reset_done = 1'b0;
+  int first_cycle_reads = 0;
+
+  // Sends a request, resets the core while it is inside and checks its one
+  // answer, then the answer of a read sent while the core is still in reset.
+  // Returns on the falling clk_ring edge before the 8th rising edge after the
+  // release, or later if the answers were still on the ring then.
+  task automatic request_reset_event(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                     input logic [31:0] normal, input real delay, input real width,
+                                     output logic [7:0] status);
+    logic [31:0] read_data;
+    logic [7:0]  next_status;
+    logic [31:0] next_data;
+    int unsigned resets;
+    real         release_time;
+    string       kind;
+
+    kind = "read";
+    if (write)
+      kind = "write";
+    ring.launch(write, address, data);
+    resets = core_resets;
+    release_time = $realtime + delay + width;
+    config_pending = 1'b1;
+    fork
+      pulse(0, delay, width);
+    join_none
+    ring.collect(status, read_data, 1'b0);
+    $display("NOTE %s of %04h, rst_core_n low %0.3f ns after its last byte for %0.0f ns: status %02h",
+             kind, address, delay, width, status);
+    if (!(status == STATUS_DONE && read_data == normal) && !(status == STATUS_CORE_RESET && read_data == 32'h0))
+      fail($sformatf("%s of %04h with rst_core_n falling inside: status %02h data %08h, expected 00 %08h or 01 00000000",
+                     kind, address, status, read_data, normal));
+
+    if (!rst_core_n && $realtime + 250.0 < release_time) begin
+      ring.launch(1'b0, ADDR_ID, 32'h0);
+      ring.collect(next_status, next_data, 1'b0);
+      if (next_status != STATUS_CORE_RESET || next_data != 32'h0)
+        fail($sformatf("read of ID after that answer, with rst_core_n low: status %02h data %08h",
+                       next_status, next_data));
+    end
+
+    while (core_resets == resets || !rst_core_n)
+      @(negedge clk_ring);
+    while (core_ring_edges < 7)
+      @(negedge clk_ring);
+  endtask
+
+  task automatic first_read_after(input logic [15:0] address, output logic [7:0] status,
+                                  output logic [31:0] data);
+    if (core_ring_edges == 7)
+      first_cycle_reads = first_cycle_reads + 1;
+    $display("NOTE read of %04h on clk_ring edge %0d after rst_core_n rose", address, core_ring_edges + 1);
+    ring.launch(1'b0, address, 32'h0);
+    ring.collect(status, data, 1'b0);
+  endtask
+
+  // CELL_ID holds its default after the reset.
+  task automatic read_reset_event(input real delay, input real width);
+    logic [7:0]  status;
+    logic [7:0]  answer;
+    logic [31:0] data;
+    logic [31:0] cell_id;
+
+    cell_id = config_value.exists(int'(ADDR_CELL_ID)) ? config_value[int'(ADDR_CELL_ID)] & 32'h3FF : 32'h0;
+    if (cell_id == 0)
+      fail("the case programs no CELL_ID, so the normal answer equals the default");
+    ring.acquire(1'b1);
+    ring.wait_passed();
+    request_reset_event(1'b0, ADDR_CELL_ID, 32'h0, cell_id, delay, width, answer);
+    first_read_after(ADDR_CELL_ID, status, data);
+    if (status != STATUS_DONE || data != 32'h0)
+      fail($sformatf("first read of CELL_ID after the reset: status %02h data %08h, expected 00 00000000",
+                     status, data));
+    restore_config();
+    ring.release_ring();
+  endtask
+
+  // The SRAM keeps its contents over a core reset, so the entry holds the
+  // new value after a write answered 0x00, and either value after 0x01.
+  task automatic write_reset_event(input real delay, input real width);
+    logic [7:0]  status;
+    logic [7:0]  answer;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] address;
+
+    address = ADDR_WEIGHT + RESET_WEIGHT_ENTRY;
+    ring.acquire(1'b1);
+    ring.wait_passed();
+    ring.launch(1'b0, address, 32'h0);
+    ring.collect(status, old_value, 1'b0);
+    if (status != STATUS_DONE)
+      fail($sformatf("read of WEIGHT entry %0d: status %02h", RESET_WEIGHT_ENTRY, status));
+    new_value = ~old_value ^ 32'h0F0F_A55A;
+    request_reset_event(1'b1, address, new_value, 32'h0, delay, width, answer);
+    first_read_after(address, status, data);
+    if (status != STATUS_DONE || !(data == new_value || (answer == STATUS_CORE_RESET && data == old_value)))
+      fail($sformatf("first read of WEIGHT entry %0d after the reset: status %02h data %08h, expected 00 %08h%s",
+                     RESET_WEIGHT_ENTRY, status, data, new_value,
+                     answer == STATUS_CORE_RESET ? $sformatf(" or 00 %08h", old_value) : ""));
+    restore_config();
+    ring.release_ring();
+  endtask
+
+  task automatic request_reset_events();
+    real read_delay;
+    real write_delay;
+
+    if (!$value$plusargs("read_reset_ns=%f", read_delay))
+      read_delay = READ_RESET_NS;
+    if (!$value$plusargs("write_reset_ns=%f", write_delay))
+      write_delay = WRITE_RESET_NS;
+    read_reset_event(read_delay, 1.0);
+    read_reset_event(read_delay, 500.0);
+    write_reset_event(write_delay, 1.0);
+    write_reset_event(write_delay, 500.0);
+    if (first_cycle_reads == 0)
+      fail("no read went on the 8th clk_ring edge after a core reset");
+    request_reset_done = 1'b1;
   endtask
 
   initial begin
@@ -1030,6 +1168,12 @@ module ssbm_tb;
         watch_lost();
       join_none
     end
+    request_reset_run = test_name == "rst_core_ring";
+    if (request_reset_run) begin
+      fork
+        request_reset_events();
+      join_none
+    end
     meet_run = test_name == "ring_meet";
     if (meet_run) begin
       fork
@@ -1050,7 +1194,8 @@ module ssbm_tb;
         fail($sformatf("%0d of %0d wu updates after the last frame", wu_count, expect_wu.size()));
     end
     ring.idle(300);
-    while (readbacks_done != bursts_total || (meet_run && !meet_done) || (weight_meet_run && !weight_meet_done))
+    while (readbacks_done != bursts_total || (meet_run && !meet_done) || (weight_meet_run && !weight_meet_done) ||
+           (request_reset_run && !request_reset_done))
       @(negedge clk_ring);
     if (weight_meet_run)
       check_meet_weights();
