@@ -11,7 +11,8 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad signoff clean FORCE
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad \
+        reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
 
@@ -86,6 +87,18 @@ check-floorplan-bad: | $(LOGS)
 bump-sources: $(BUILD)/2_floorplan.odb
 	$(OPENROAD) scripts/bump_sources.tcl | sed -n '/^sources/,/^]/p' > $(BUILD)/bump_sources.toml
 	@sed -n '/^sources/,/^]/p' signoff/ssbm.toml | diff - $(BUILD)/bump_sources.toml && echo "bump sources match the grid"
+
+# RESET SWEEP
+# The rst_core_ring bench run at 400 core reset times, on the RTL and on a copy with the
+# rside_held mutant, which must pass too because it only picks between the two answers
+# that the interface allows. Outside CI, since it takes a few minutes.
+reset-sweep:
+	scripts/reset_sweep.sh
+	scripts/reset_sweep.sh tests/cases/rside_held
+
+reset-sweep-bad: | $(LOGS)
+	-SWEEP_POINTS=40 scripts/reset_sweep.sh tests/cases/reset_sweep_bad > $(LOGS)/reset_sweep_bad.log 2>&1
+	grep -q "reset_sweep: FAIL, 40 of 40 reset times" $(LOGS)/reset_sweep_bad.log
 
 # CI
 ci:
