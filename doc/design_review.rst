@@ -69,7 +69,8 @@ First review
      - Four-phase request and acknowledge through ``sync_2ff`` on both sides.
        Each side holds its half and its reset until the handshake is done.
      - ``rst_core``, ``rst_fb``, ``rst_ring`` with 1 ns and 500 ns pulses in
-       mid-traffic, and the crossing FIFO unit bench.
+       mid-traffic, ``rst_core_ring`` with the core reset while a request is
+       inside it, and the crossing FIFO unit bench.
    * - R7
      - After a clk_fb reset the ingest held default settings while the
        register file read back the programmed values.

@@ -598,8 +598,8 @@ post (16 read-merge-writes)         200
 total                               5,140
 ==================================  =======
 
-The workload run measures 5,046 cycles to the first wu update, against the
-limit of 10,000.
+The workload run of the bench at ``7e6570e`` measures 5,030 cycles to the
+first wu update, against the limit of 10,000.
 
 
 Known limitations
@@ -643,8 +643,9 @@ Surviving mutants
 -----------------
 
 Sign-off's draw of mutants leaves three survivors in control logic (17 of 20
-caught there, against a bar of 14, and 30 of 30 over all modules). None of
-them has a test, for the reasons below.
+caught there, against a bar of 14, and 30 of 30 over all modules, in the
+mutants run of ``9d2db93``). None of them can be caught, for the reasons
+below.
 
 - ``~close_pending_q`` stuck at 1 in ingest's ``close_now``. The pending flag
   is set only on a closing cycle, whose edge also clears ``window_q``, and
@@ -660,12 +661,22 @@ them has a test, for the reasons below.
   rst_core_n falls while a request is inside the core, where the interface
   allows either the normal response or status 0x01.
 
-The first two were also shown unreachable by induction proofs on the unit
-alone, and the third by a sweep of the reset time over 400 reads, all run
-outside the repository. The bench never resets clk_core while a request is
-inside the core (``rst_core`` resets 2 ns after the request's last byte), so
-that case of the interface is untested. In one run beside other jobs the
-eleven bench runs took 44 s together, over the 40 s that sign-off asks for.
+For the first two, the reasoning above is all the evidence that the
+repository holds. No proof or simulation in it shows them unreachable.
+
+For the third, ``make reset-sweep`` runs the bench's
+``rst_core_ring`` case at 400 reset times, 0 to 49.875 ns after the falling
+clk_ring edge that ends the request's last byte, on the RTL and on a copy
+with the mutant. Each run resets the core during a read and during a
+``WEIGHT`` write, with a 1 ns and a 500 ns pulse. In the sweep of ``cc0dfad``
+every run passed on both. The RTL answered status 0x01 up to 24.375 ns and
+normally from 24.5 ns. The mutant gave the normal answer instead of 0x01 at
+40 reset times from 19.5 to 24.375 ns, and nothing else differed (run
+record "Bench run time and the rst_core_ring run").
+
+The twelve bench runs take 16.6 s of CPU time together at a load average of
+7 to 9, against 22.2 s for the eleven runs before the bench's waits were
+changed (same record).
 
 RTL freeze
 ==========

@@ -124,3 +124,7 @@ estimate.
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.
+
+The bench has its own record, `bench_time <bench_time.rst>`_: the run time of
+the bench runs before and after the change of its waits, and the
+``rst_core_ring`` run with its sweep of reset times.
