@@ -40,13 +40,15 @@ module ssbm_tb;
     end
   end
 
+  // clk_ring and scan_clk change on falling clk_core edges, so their edges
+  // add no time steps of their own to the simulation.
   initial begin
-    #1.3;
+    #1.0;
     forever #5.0 clk_ring = ~clk_ring;
   end
 
   initial begin
-    #2.9;
+    #3.0;
     forever #5.0 scan_clk = ~scan_clk;
   end
 
@@ -364,7 +366,10 @@ module ssbm_tb;
     frame_cycle = frame_cycle + 1;
   endtask
 
+  int unsigned fb_falls = 0;
+
   always @(negedge clk_fb) begin
+    fb_falls = fb_falls + 1;
     if (fb_run && !fb_done)
       fb_step();
     else
@@ -681,7 +686,8 @@ module ssbm_tb;
 
   task automatic check_bursts();
     for (int burst = 0; burst < bursts_total; burst++) begin
-      wait (wu_count >= UPDATES_PER_BURST * (burst + 1));
+      while (wu_count < UPDATES_PER_BURST * (burst + 1))
+        @(negedge clk_ring);
       for (int s = 0; s < STREAMS; s++)
         for (int word = 0; word < 4; word++)
           read_result(int'(post_entry[STREAMS * burst + s]), word);
@@ -754,7 +760,8 @@ module ssbm_tb;
     int first;
     int entry;
     first = UPDATES_PER_BURST * (bursts_total - 1);
-    wait (bursts_seen == bursts_total);
+    while (bursts_seen != bursts_total)
+      @(negedge clk_ring);
     for (int s = 0; s < STREAMS; s++) begin
       entry = update_entry(first + s) ^ 1;
       partner_written[entry] = 32'h3C5A_0F96 ^ (32'(entry) * 32'h0107_0B0D);
@@ -796,7 +803,8 @@ module ssbm_tb;
   task automatic watch_lost();
     logic [7:0]  status;
     logic [31:0] data;
-    wait (lost_watch);
+    while (!lost_watch)
+      @(negedge clk_ring);
     while (!lost_seen && !fb_done) begin
       ring.access(1'b0, ADDR_STATUS, 32'h0, status, data);
       if (status != STATUS_DONE)
@@ -811,9 +819,26 @@ module ssbm_tb;
     end
   endtask
 
+  // Settings written over the ring reach the ingest a few clk_fb cycles later.
+  // Every wait in the bench polls on clk_ring, because Verilator checks each
+  // distinct awaited event on every time step of the run.
+  task automatic settle_fb(input int cycles);
+    int unsigned start;
+    start = fb_falls;
+    while (fb_falls - start < cycles)
+      @(negedge clk_ring);
+  endtask
+
+  // The register file is back at its defaults after a core reset.
+  task automatic restore_config();
+    apply_config(1'b1);
+    settle_fb(32);
+    config_pending = 1'b0;
+  endtask
+
   // RESETS IN MID-TRAFFIC
-  task automatic pulse(input int which, input real width);
-    #2.0;
+  task automatic pulse(input int which, input real delay, input real width);
+    #(delay);
     case (which)
       0: rst_core_n = 1'b0;
       1: rst_fb_n = 1'b0;
@@ -843,7 +868,7 @@ module ssbm_tb;
     config_pending = 1'b1;
     posted_base = bursts_seen;
     fork
-      pulse(0, width);
+      pulse(0, 2.0, width);
     join_none
     ring.collect(status, data, 1'b0);
     $display("NOTE %0.0f ns: rst_core_n low for %0.0f ns, request in flight answered with status %02h",
@@ -859,15 +884,13 @@ module ssbm_tb;
         fail($sformatf("read while rst_core_n is low: status %02h data %08h", status, data));
     end
 
-    wait (core_resets != resets && rst_core_n);
+    while (core_resets == resets || !rst_core_n)
+      @(negedge clk_ring);
     @(negedge clk_ring);
     while (core_ring_edges < 7)
       @(negedge clk_ring);
     $display("NOTE config written again from clk_ring edge %0d after rst_core_n rose", core_ring_edges + 1);
-    apply_config(1'b1);
-    repeat (32) @(negedge clk_fb);
-    @(negedge clk_ring);
-    config_pending = 1'b0;
+    restore_config();
   endtask
 
   task automatic fb_reset_event(input real width);
@@ -877,7 +900,7 @@ module ssbm_tb;
     cut_armed = frame_now + 1 < frames.size();
     $display("NOTE %0.0f ns: rst_fb_n low for %0.0f ns", $realtime + 2.0, width);
     fork
-      pulse(1, width);
+      pulse(1, 2.0, width);
     join_none
     ring.collect(status, data, 1'b0);
     if (status != STATUS_DONE || data != ID_VALUE)
@@ -896,9 +919,11 @@ module ssbm_tb;
     ring.launch(1'b0, ADDR_CELL_ID, 32'h0);
     resets = ring.ring_resets;
     fork
-      pulse(2, width);
+      pulse(2, 2.0, width);
     join_none
-    wait (ring.ring_resets != resets);
+    do
+      @(negedge clk_ring);
+    while (ring.ring_resets == resets);
     if (ring.response_ready)
       $display("NOTE %0.0f ns: rst_ring_n low for %0.0f ns, request in flight answered before it", $realtime, width);
     else
@@ -909,7 +934,6 @@ module ssbm_tb;
     ring.abandon();
 
     // Bytes that arrive while the node is in reset must vanish.
-    @(negedge clk_ring);
     if (width > 100.0) begin
       ring.idle(10);
       ring.send_unanswered(ADDR_NCO_OFFSET);
@@ -917,7 +941,8 @@ module ssbm_tb;
       ring.send_foreign(1'b0);
     end
 
-    wait (rst_ring_n);
+    while (!rst_ring_n)
+      @(negedge clk_ring);
     @(negedge clk_ring);
     while (ring_edges < 7)
       @(negedge clk_ring);
@@ -928,10 +953,144 @@ module ssbm_tb;
       fail($sformatf("read of ID on the 8th clk_ring edge after the reset: status %02h data %08h", status, data));
   endtask
 
+  // CORE RESET DURING A REQUEST
+  // rst_core_n falls while a read of CELL_ID, or a write of a WEIGHT entry,
+  // is inside the core: popped by the register file and not yet answered.
+  // The times count from the falling clk_ring edge after the request's last
+  // byte, and scripts/reset_sweep.sh moves them with plusargs.
+  localparam real READ_RESET_NS = 18.5;
+  localparam real WRITE_RESET_NS = 20.5;
+  localparam logic [15:0] RESET_WEIGHT_ENTRY = 16'h00A5;
+
+  bit request_reset_run = 1'b0;
+  bit request_reset_done = 1'b0;
+  int first_cycle_reads = 0;
+
+  // Sends a request, resets the core while it is inside and checks its one
+  // answer, then the answer of a read sent while the core is still in reset.
+  // Returns on the falling clk_ring edge before the 8th rising edge after the
+  // release, or later if the answers were still on the ring then.
+  task automatic request_reset_event(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                     input logic [31:0] normal, input real delay, input real width,
+                                     output logic [7:0] status);
+    logic [31:0] read_data;
+    logic [7:0]  next_status;
+    logic [31:0] next_data;
+    int unsigned resets;
+    real         release_time;
+    string       kind;
+
+    kind = "read";
+    if (write)
+      kind = "write";
+    ring.launch(write, address, data);
+    resets = core_resets;
+    release_time = $realtime + delay + width;
+    config_pending = 1'b1;
+    fork
+      pulse(0, delay, width);
+    join_none
+    ring.collect(status, read_data, 1'b0);
+    $display("NOTE %s of %04h, rst_core_n low %0.3f ns after its last byte for %0.0f ns: status %02h",
+             kind, address, delay, width, status);
+    if (!(status == STATUS_DONE && read_data == normal) && !(status == STATUS_CORE_RESET && read_data == 32'h0))
+      fail($sformatf("%s of %04h with rst_core_n falling inside: status %02h data %08h, expected 00 %08h or 01 00000000",
+                     kind, address, status, read_data, normal));
+
+    if (!rst_core_n && $realtime + 250.0 < release_time) begin
+      ring.launch(1'b0, ADDR_ID, 32'h0);
+      ring.collect(next_status, next_data, 1'b0);
+      if (next_status != STATUS_CORE_RESET || next_data != 32'h0)
+        fail($sformatf("read of ID after that answer, with rst_core_n low: status %02h data %08h",
+                       next_status, next_data));
+    end
+
+    while (core_resets == resets || !rst_core_n)
+      @(negedge clk_ring);
+    while (core_ring_edges < 7)
+      @(negedge clk_ring);
+  endtask
+
+  task automatic first_read_after(input logic [15:0] address, output logic [7:0] status,
+                                  output logic [31:0] data);
+    if (core_ring_edges == 7)
+      first_cycle_reads = first_cycle_reads + 1;
+    $display("NOTE read of %04h on clk_ring edge %0d after rst_core_n rose", address, core_ring_edges + 1);
+    ring.launch(1'b0, address, 32'h0);
+    ring.collect(status, data, 1'b0);
+  endtask
+
+  // CELL_ID holds its default after the reset.
+  task automatic read_reset_event(input real delay, input real width);
+    logic [7:0]  status;
+    logic [7:0]  answer;
+    logic [31:0] data;
+    logic [31:0] cell_id;
+
+    cell_id = config_value.exists(int'(ADDR_CELL_ID)) ? config_value[int'(ADDR_CELL_ID)] & 32'h3FF : 32'h0;
+    if (cell_id == 0)
+      fail("the case programs no CELL_ID, so the normal answer equals the default");
+    ring.acquire(1'b1);
+    ring.wait_passed();
+    request_reset_event(1'b0, ADDR_CELL_ID, 32'h0, cell_id, delay, width, answer);
+    first_read_after(ADDR_CELL_ID, status, data);
+    if (status != STATUS_DONE || data != 32'h0)
+      fail($sformatf("first read of CELL_ID after the reset: status %02h data %08h, expected 00 00000000",
+                     status, data));
+    restore_config();
+    ring.release_ring();
+  endtask
+
+  // The SRAM keeps its contents over a core reset, so the entry holds the
+  // new value after a write answered 0x00, and either value after 0x01.
+  task automatic write_reset_event(input real delay, input real width);
+    logic [7:0]  status;
+    logic [7:0]  answer;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] address;
+
+    address = ADDR_WEIGHT + RESET_WEIGHT_ENTRY;
+    ring.acquire(1'b1);
+    ring.wait_passed();
+    ring.launch(1'b0, address, 32'h0);
+    ring.collect(status, old_value, 1'b0);
+    if (status != STATUS_DONE)
+      fail($sformatf("read of WEIGHT entry %0d: status %02h", RESET_WEIGHT_ENTRY, status));
+    new_value = ~old_value ^ 32'h0F0F_A55A;
+    request_reset_event(1'b1, address, new_value, 32'h0, delay, width, answer);
+    first_read_after(address, status, data);
+    if (status != STATUS_DONE || !(data == new_value || (answer == STATUS_CORE_RESET && data == old_value)))
+      fail($sformatf("first read of WEIGHT entry %0d after the reset: status %02h data %08h, expected 00 %08h%s",
+                     RESET_WEIGHT_ENTRY, status, data, new_value,
+                     answer == STATUS_CORE_RESET ? $sformatf(" or 00 %08h", old_value) : ""));
+    restore_config();
+    ring.release_ring();
+  endtask
+
+  task automatic request_reset_events();
+    real read_delay;
+    real write_delay;
+
+    if (!$value$plusargs("read_reset_ns=%f", read_delay))
+      read_delay = READ_RESET_NS;
+    if (!$value$plusargs("write_reset_ns=%f", write_delay))
+      write_delay = WRITE_RESET_NS;
+    read_reset_event(read_delay, 1.0);
+    read_reset_event(read_delay, 500.0);
+    write_reset_event(write_delay, 1.0);
+    write_reset_event(write_delay, 500.0);
+    if (first_cycle_reads == 0)
+      fail("no read went on the 8th clk_ring edge after a core reset");
+    request_reset_done = 1'b1;
+  endtask
+
   initial begin
     int kind;
     forever begin
-      wait (event_pending != 0);
+      while (event_pending == 0)
+        @(negedge clk_ring);
       kind = event_pending;
       event_pending = 0;
       ring.acquire(1'b1);
@@ -952,7 +1111,8 @@ module ssbm_tb;
   real run_limit = 0.0;
 
   initial begin
-    wait (run_limit > 0.0);
+    while (run_limit == 0.0)
+      @(negedge clk_ring);
     #(run_limit);
     fail($sformatf("watchdog: still running after %0.0f ns (%0d of %0d updates, %0d of %0d read-backs)",
                    run_limit, wu_count, expect_wu.size(), readbacks_done, bursts_total));
@@ -988,7 +1148,7 @@ module ssbm_tb;
     apply_config(1'b0);
     if (test_name == "single")
       check_config();
-    repeat (32) @(negedge clk_fb);
+    settle_fb(32);
     ring.foreign_enabled = 1'b1;
     fb_run = 1'b1;
 
@@ -1008,6 +1168,12 @@ module ssbm_tb;
         watch_lost();
       join_none
     end
+    request_reset_run = test_name == "rst_core_ring";
+    if (request_reset_run) begin
+      fork
+        request_reset_events();
+      join_none
+    end
     meet_run = test_name == "ring_meet";
     if (meet_run) begin
       fork
@@ -1018,7 +1184,8 @@ module ssbm_tb;
       join_none
     end
 
-    wait (fb_done);
+    while (!fb_done)
+      @(negedge clk_ring);
     waited = 0;
     while (wu_count < expect_wu.size()) begin
       @(negedge clk_ring);
@@ -1027,7 +1194,9 @@ module ssbm_tb;
         fail($sformatf("%0d of %0d wu updates after the last frame", wu_count, expect_wu.size()));
     end
     ring.idle(300);
-    wait (readbacks_done == bursts_total && (!meet_run || meet_done) && (!weight_meet_run || weight_meet_done));
+    while (readbacks_done != bursts_total || (meet_run && !meet_done) || (weight_meet_run && !weight_meet_done) ||
+           (request_reset_run && !request_reset_done))
+      @(negedge clk_ring);
     if (weight_meet_run)
       check_meet_weights();
 
