@@ -43,8 +43,14 @@ if {[info exists ::env(CASE)]} {
   }
 }
 
-foreach lib [corner_libs FF] {
-  read_liberty $lib
+# FF is the corner the plan names for shift hold; SS and TT are reported beside
+# it, since the trees' insertion delays and their differences grow at SS.
+set corners {FF SS TT}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $db_file
 set block [ord::get_db_block]
@@ -155,7 +161,10 @@ proc next_in_chain {net} {
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 if {[file exists $spef_file]} {
-  read_spef $spef_file
+  # ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
   set parasitics "SPEF [file tail $spef_file]"
 } else {
   source $platform_dir/setRC.tcl
@@ -247,34 +256,45 @@ set report_file $out_dir/scan_passages.txt
 if {$case_file ne ""} {
   set report_file $out_dir/scan_passages-[file tail [file dirname $case_file]].txt
 }
+if {[info exists ::env(REPORT)]} {
+  set report_file $::env(REPORT)
+  file mkdir [file dirname $report_file]
+}
 set channel [open $report_file w]
-puts $channel "Scan chain passages between clock trees, shift mode, FF corner"
+puts $channel "Scan chain passages between clock trees, shift mode"
 puts $channel "Database [file tail $db_file], parasitics $parasitics, clocks $clocks"
-puts $channel "Positions count scan cells from scan_in, lockup latches included."
+puts $channel "Positions count scan cells from scan_in, lockup latches included. Hold slack in ps"
+puts $channel "at each corner, FF first; a passage fails when any corner is negative or untimed."
 puts $channel ""
-puts $channel [format "%-5s %8s  %-9s %-9s %-7s %9s  %s" chain position from to lockup "hold (ps)" "launch -> capture"]
-set worst ""
+set columns "%-5s %8s  %-9s %-9s %-22s %9s %9s %9s  %s"
+puts $channel [format $columns chain position launch capture "lockup latch" "FF hold" "SS hold" "TT hold" "capturing cell"]
+set worst [dict create]
 set failures 0
 foreach passage $passages {
   lassign $passage chain position from to
   set endpoint [get_pins "[$to getName]/[scan_input $to]"]
-  set path_end [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
-  if {$path_end eq ""} {
-    set slack_text untimed
-    incr failures
-  } else {
-    set slack [expr {[$path_end slack] * 1e12}]
-    set slack_text [format %.1f $slack]
-    if {$slack < 0} {
-      incr failures
+  set slacks {}
+  set failed 0
+  foreach corner $corners {
+    set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint] 0]
+    if {$path_end eq ""} {
+      lappend slacks untimed
+      set failed 1
+      continue
     }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    set slack [expr {[$path_end slack] * 1e12}]
+    lappend slacks [format %.1f $slack]
+    if {$slack < 0} {
+      set failed 1
+    }
+    if {![dict exists $worst $corner] || $slack < [dict get $worst $corner]} {
+      dict set worst $corner $slack
     }
   }
-  set lockup [expr {[string match DLL* [master_of $from]] ? "yes" : "no"}]
-  puts $channel [format "%-5d %8d  %-9s %-9s %-7s %9s  %s -> %s" $chain $position [tree_label [tree_of $from]] \
-    [tree_label [tree_of $to]] $lockup $slack_text [$from getName] [$to getName]]
+  incr failures $failed
+  set lockup [expr {[string match DLL* [master_of $from]] ? [$from getName] : "none"}]
+  puts $channel [format $columns $chain $position [tree_label [tree_of $from]] [tree_label [tree_of $to]] \
+    $lockup {*}$slacks [$to getName]]
 }
 if {![llength $passages]} {
   puts $channel "(no passage)"
@@ -282,17 +302,27 @@ if {![llength $passages]} {
 foreach problem $problems {
   puts $channel "problem: $problem"
 }
+
+# VERDICT
+set worst_text {}
+foreach corner $corners {
+  lappend worst_text [expr {[dict exists $worst $corner] ? [format "%.1f ps at %s" [dict get $worst $corner] $corner] : "none at $corner"}]
+}
+set worst_text [join $worst_text ", "]
+if {[llength $problems]} {
+  set verdict "FAIL, [llength $problems] chain problems"
+} elseif {$failures} {
+  set verdict "FAIL, $failures of [llength $passages] passages negative or untimed, worst $worst_text"
+} else {
+  set verdict "PASS, [llength $passages] passages, worst hold slack $worst_text"
+}
+puts $channel ""
+puts $channel "scan_passages: $verdict"
 close $channel
 set channel [open $report_file]
 puts -nonewline [read $channel]
 close $channel
-
-# VERDICT
-set worst_text [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]
-if {[llength $problems]} {
-  fail "[llength $problems] chain problems, report in $report_file"
+if {[string match FAIL* $verdict]} {
+  puts "scan_passages: report in $report_file"
+  exit 1
 }
-if {$failures} {
-  fail "$failures of [llength $passages] passages negative or untimed, worst $worst_text, report in $report_file"
-}
-puts "scan_passages: PASS, [llength $passages] passages, worst hold slack $worst_text"
