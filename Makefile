@@ -102,11 +102,12 @@ ci:
 	echo "CI PASSED"
 
 # SIGN-OFF
+# The ECO stage's result is signed off and handed off, and SIGNOFF_DIR=$(BUILD)
+# takes the flow's own.
+SIGNOFF_DIR ?= $(BUILD)/eco
 include flow/backend.mk
 
-# Every check runs, and the target fails at the end if any of them failed. The ECO
-# stage's result is signed off, and SIGNOFF_DIR=$(BUILD) signs off the flow's own.
-SIGNOFF_DIR ?= $(BUILD)/eco
+# Every check runs, and the target fails at the end if any of them failed.
 signoff: $(SIGNOFF_DIR)/6_final.gds
 	@failed=""; \
 	signoff run signoff/ssbm.toml -D stage_dir=$(SIGNOFF_DIR) || failed="$$failed signoff"; \

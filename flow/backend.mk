@@ -4,7 +4,7 @@ ECO_SPEF := $(BUILD)/eco_parasitics/parasitics/SS.spef $(BUILD)/eco_parasitics/p
 CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc \
+.PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc database layout \
         clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad
 
 # INPUTS OF THE BACK-END STAGES
@@ -19,9 +19,6 @@ INPUTS_eco = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_SPEF) constraints/
              flow/common.tcl flow/eco_shift.tcl flow/eco.tcl flow/droute.tcl
 INPUTS_eco_final = $(ECO)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_eco_gds = $(ECO)/6_final.def flow/gds.py
-INPUTS_lef = $(BUILD)/6_final.odb flow/common.tcl flow/views.tcl
-INPUTS_liberty = $(BUILD)/6_final.odb $(BUILD)/6_final.spef constraints/func.sdc flow/common.tcl flow/views.tcl
-$(foreach corner,$(CORNERS),$(eval INPUTS_liberty_$(corner) = $$(INPUTS_liberty)))
 
 $(BUILD)/cts.inputs: $(INPUTS_cts)
 $(BUILD)/shift.inputs: $(INPUTS_shift)
@@ -33,10 +30,12 @@ $(BUILD)/eco_parasitics.inputs: $(INPUTS_eco_parasitics)
 $(BUILD)/eco.inputs: $(INPUTS_eco)
 $(BUILD)/eco_final.inputs: $(INPUTS_eco_final)
 $(BUILD)/eco_gds.inputs: $(INPUTS_eco_gds)
-$(BUILD)/lef.inputs: $(INPUTS_lef)
-$(foreach corner,$(CORNERS),$(BUILD)/liberty_$(corner).inputs): $(INPUTS_liberty)
 
 # CLOCK TREE, ROUTING AND FINAL DATABASE
+# Each final database is written with the commit of the checkout that wrote it,
+# which the hand-off lists.
+RECORD_COMMIT = (git describe --always --dirty 2>/dev/null || echo unknown)
+
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 
@@ -51,6 +50,7 @@ $(BUILD)/5_route.odb: $(BUILD)/droute.inputs | $(LOGS)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/final.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	$(RECORD_COMMIT) > $(BUILD)/6_final.commit
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.inputs | $(LOGS)
 	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/6_final.def --out $@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
@@ -80,6 +80,7 @@ $(ECO)/5_route.odb: $(BUILD)/eco.inputs | $(LOGS)
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(BUILD)/eco_final.inputs | $(LOGS)
 	BUILD_DIR=$(ECO) $(TIMED) $(OPENROAD) flow/final.tcl > $(LOGS)/7_eco_final.log 2>&1 || (tail -20 $(LOGS)/7_eco_final.log; exit 1)
+	$(RECORD_COMMIT) > $(ECO)/6_final.commit
 
 $(ECO)/6_final.gds: $(BUILD)/eco_gds.inputs | $(LOGS)
 	$(TIMED) $(KLAYOUT_PYTHON) flow/gds.py --def $(ECO)/6_final.def --out $@ > $(LOGS)/7_eco_gds.log 2>&1 || (tail -20 $(LOGS)/7_eco_gds.log; exit 1)
@@ -87,34 +88,80 @@ $(ECO)/6_final.gds: $(BUILD)/eco_gds.inputs | $(LOGS)
 eco: $(ECO)/6_final.gds
 
 # HAND-OFF VIEWS
-$(VIEWS):
+# Every view is made from the database that make signoff judged. Its files are
+# not prerequisites, so the hand-off never rebuilds a stage: their stamp only
+# checks that they exist and hashes them, and the views follow that hash.
+MODES := func shift
+TIMING_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+SIGNED_FILES = $(addprefix $(SIGNOFF_DIR)/6_final.,odb v spef gds)
+SIGNOFF_OUT ?= build/signoff/ssbm
+VIEWS_ENV = SIGNED_DIR=$(SIGNOFF_DIR) VIEWS_DIR=$(VIEWS)
+VIEWS_TIMED = /usr/bin/time -a -o $(LOGS)/views_runtime.txt -f "$(1) %e s %M kB"
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+$(BUILD)/signed.inputs: FORCE | $(BUILD)
+	@for file in $(SIGNED_FILES); do \
+	  [ -f $$file ] || { echo "handoff: $$file is missing; the views are made only from the database that make signoff has built and judged"; exit 1; }; \
+	done
+	@sha256sum $(SIGNED_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "signed: inputs changed"; fi
+
+INPUTS_lef = $(BUILD)/signed.inputs flow/common.tcl flow/views.tcl
+$(foreach view,$(TIMING_VIEWS),$(eval INPUTS_timing_$(view) = $$(BUILD)/signed.inputs constraints/$(call mode_of,$(view)).sdc flow/common.tcl flow/views.tcl))
+
+$(BUILD)/lef.inputs: $(INPUTS_lef)
+$(foreach view,$(TIMING_VIEWS),$(eval $$(BUILD)/timing_$(view).inputs: $$(INPUTS_timing_$(view))))
+
+$(VIEWS) $(BUILD)/handoff:
 	mkdir -p $@
 
+# database, netlist, parasitics and layout as signed off
+$(addprefix $(VIEWS)/ssbm.,odb v spef gds): $(VIEWS)/ssbm.%: $(BUILD)/signed.inputs | $(VIEWS)
+	cp $(SIGNOFF_DIR)/6_final.$* $@
+
 $(VIEWS)/ssbm.lef: $(BUILD)/lef.inputs | $(LOGS) $(VIEWS)
-	VIEW=lef $(TIMED) $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || (tail -20 $(LOGS)/views_lef.log; exit 1)
+	VIEW=lef $(VIEWS_ENV) $(call VIEWS_TIMED,ssbm.lef) $(OPENROAD) flow/views.tcl > $(LOGS)/views_lef.log 2>&1 || (tail -20 $(LOGS)/views_lef.log; exit 1)
 
-$(VIEWS)/ssbm_%.lib: $(BUILD)/liberty_%.inputs | $(LOGS) $(VIEWS)
-	VIEW=liberty CORNER=$* $(TIMED) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+# The Liberty view and the SDC of one mode and corner come from one session.
+$(VIEWS)/ssbm_%.lib $(VIEWS)/ssbm_%.sdc: $(BUILD)/timing_%.inputs | $(LOGS) $(VIEWS)
+	VIEW=timing MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(VIEWS_ENV) $(call VIEWS_TIMED,ssbm_$*.lib and .sdc) \
+	  $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 
-# ASAP7 has one set of extraction rules, so every corner's SPEF is the same extraction.
-$(VIEWS)/ssbm_%.spef: $(BUILD)/6_final.spef | $(VIEWS)
-	cp $< $@
+# Each hand-off SDC is read once in a plain OpenSTA session, and its worst
+# paths are set against sign-off's.
+$(BUILD)/handoff/sdc_%.txt: $(VIEWS)/ssbm_%.sdc $(VIEWS)/ssbm.v $(VIEWS)/ssbm.spef scripts/handoff_sdc_check.tcl | $(LOGS) $(BUILD)/handoff
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) VIEWS_DIR=$(VIEWS) RESULT=$@ $(call VIEWS_TIMED,sdc_$*.txt) \
+	  sta -no_init -exit scripts/handoff_sdc_check.tcl > $(LOGS)/sdc_check_$*.log 2>&1 || (tail -20 $(LOGS)/sdc_check_$*.log; exit 1)
 
-$(VIEWS)/ssbm.v: $(BUILD)/6_final.v | $(VIEWS)
-	cp $< $@
+$(VIEWS)/sdc_check.txt: $(foreach view,$(TIMING_VIEWS),$(BUILD)/handoff/sdc_$(view).txt) scripts/handoff_notes.sh \
+                        $(wildcard $(SIGNOFF_OUT)/report.json) | $(VIEWS)
+	SIGNED_DIR=$(SIGNOFF_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/handoff_notes.sh timing $(BUILD)/handoff $(TIMING_VIEWS) > $@
 
-$(VIEWS)/ssbm_%.sdc: constraints/%.sdc | $(VIEWS)
-	cp $< $@
+# REPORTS
+$(VIEWS)/hold_buffer_area.txt: $(BUILD)/signed.inputs scripts/hold_buffer_area.tcl | $(LOGS) $(VIEWS)
+	DB=$(SIGNOFF_DIR)/6_final.odb REPORT=$@ $(call VIEWS_TIMED,hold_buffer_area.txt) \
+	  $(OPENROAD) scripts/hold_buffer_area.tcl > $(LOGS)/views_hold_buffer_area.log 2>&1 || (tail -5 $(LOGS)/views_hold_buffer_area.log; exit 1)
 
-$(VIEWS)/ssbm.gds: $(BUILD)/6_final.gds | $(VIEWS)
-	cp $< $@
+$(VIEWS)/scan_passages.txt: $(BUILD)/signed.inputs scripts/scan_passages.tcl constraints/shift.sdc | $(LOGS) $(VIEWS)
+	DB=$(SIGNOFF_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/6_final.spef REPORT=$@ $(call VIEWS_TIMED,scan_passages.txt) \
+	  $(OPENROAD) scripts/scan_passages.tcl > $(LOGS)/views_scan_passages.log 2>&1 || (tail -5 $(LOGS)/views_scan_passages.log; exit 1)
 
+HANDOFF_FILES = $(addprefix $(VIEWS)/ssbm.,odb gds lef v spef) \
+                $(foreach view,$(TIMING_VIEWS),$(VIEWS)/ssbm_$(view).lib $(VIEWS)/ssbm_$(view).sdc) \
+                $(VIEWS)/sdc_check.txt $(VIEWS)/hold_buffer_area.txt $(VIEWS)/scan_passages.txt
+
+$(VIEWS)/contents.txt: $(HANDOFF_FILES) scripts/handoff_notes.sh $(wildcard $(SIGNOFF_OUT)/report.json)
+	SIGNED_DIR=$(SIGNOFF_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/handoff_notes.sh list $(VIEWS) > $@
+
+database: $(VIEWS)/ssbm.odb
+layout: $(VIEWS)/ssbm.gds
 lef: $(VIEWS)/ssbm.lef
-liberty: $(foreach corner,$(CORNERS),$(VIEWS)/ssbm_$(corner).lib)
-spef: $(foreach corner,$(CORNERS),$(VIEWS)/ssbm_$(corner).spef)
+liberty: $(foreach view,$(TIMING_VIEWS),$(VIEWS)/ssbm_$(view).lib)
+sdc: $(foreach view,$(TIMING_VIEWS),$(VIEWS)/ssbm_$(view).sdc)
+spef: $(VIEWS)/ssbm.spef
 netlist: $(VIEWS)/ssbm.v
-sdc: $(VIEWS)/ssbm_func.sdc $(VIEWS)/ssbm_shift.sdc
-handoff: lef liberty spef netlist sdc $(VIEWS)/ssbm.gds
+handoff: $(VIEWS)/contents.txt
 
 # BACK-END CHECKS
 clock-tree-report: $(BUILD)/6_final.odb
@@ -143,10 +190,10 @@ check-backend: $(FINAL_DIR)/6_final.odb | $(LOGS)
 BAD_CASES = clock_tree_report:clock_tree_late_sink hold_buffer_area:hold_buffer_surplus \
             slvt_share:slvt_overuse utilization:utilization_core_cut
 
-check-backend-bad: $(BUILD)/6_final.odb | $(LOGS)
+check-backend-bad: $(FINAL_DIR)/6_final.odb | $(LOGS)
 	@for pair in $(BAD_CASES); do \
 	  check=$${pair%%:*}; bad=$${pair#*:}; \
-	  if CASE=tests/cases/$$bad $(OPENROAD) scripts/$$check.tcl > $(LOGS)/$${check}_bad.log 2>&1; then \
+	  if DB=$(FINAL_DIR)/6_final.odb CASE=tests/cases/$$bad $(OPENROAD) scripts/$$check.tcl > $(LOGS)/$${check}_bad.log 2>&1; then \
 	    echo "$$check passed on tests/cases/$$bad"; exit 1; \
 	  fi; \
 	  grep -qE "MISS|^$$check: FAIL$$" $(LOGS)/$${check}_bad.log || { echo "$$check failed without a miss on $$bad"; exit 1; }; \

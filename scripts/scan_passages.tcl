@@ -43,8 +43,11 @@ if {[info exists ::env(CASE)]} {
   }
 }
 
-# FF is the corner the plan names for shift hold; SS and TT are reported beside
-# it, since the trees' insertion delays and their differences grow at SS.
+# FF is the corner the plan names for shift hold, and SS and TT are reported
+# beside it, since the trees' insertion delays and their differences grow at SS.
+# The kit's FF RVT library has XOR, XNOR and HA arcs that its SS and TT ones
+# lack (STA-1111). A chain hop passes only buffers and inverters, so no passage
+# uses them.
 set corners {FF SS TT}
 define_corners {*}$corners
 foreach corner $corners {
