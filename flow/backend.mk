@@ -5,7 +5,7 @@ CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc database layout \
-        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad
+        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad check-scan-passages-bad
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
@@ -199,3 +199,11 @@ check-backend-bad: $(FINAL_DIR)/6_final.odb | $(LOGS)
 	  grep -qE "MISS|^$$check: FAIL$$" $(LOGS)/$${check}_bad.log || { echo "$$check failed without a miss on $$bad"; exit 1; }; \
 	  grep -E "^case:|MISS|^$$check:" $(LOGS)/$${check}_bad.log; \
 	done
+
+# The scan passage check must fail on its case, which moves a flop onto
+# another tree by ideal latency and so needs a database from before the tree.
+PLACED_DB ?= $(BUILD)/3_place.odb
+check-scan-passages-bad: | $(LOGS)
+	-DB=$(PLACED_DB) CASE=tests/cases/scan_passage_hold $(OPENROAD) scripts/scan_passages.tcl > $(LOGS)/scan_passages_bad.log 2>&1
+	grep "^case:" $(LOGS)/scan_passages_bad.log
+	grep "^scan_passages: FAIL, .* passages negative or untimed" $(LOGS)/scan_passages_bad.log
