@@ -5,7 +5,7 @@ CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc database layout \
-        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad check-scan-passages-bad
+        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad check-scan-passages-bad check-handoff-bad
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
@@ -207,3 +207,12 @@ check-scan-passages-bad: | $(LOGS)
 	-DB=$(PLACED_DB) CASE=tests/cases/scan_passage_hold $(OPENROAD) scripts/scan_passages.tcl > $(LOGS)/scan_passages_bad.log 2>&1
 	grep "^case:" $(LOGS)/scan_passages_bad.log
 	grep "^scan_passages: FAIL, .* passages negative or untimed" $(LOGS)/scan_passages_bad.log
+
+# The hand-off SDC comparison must fail on its case, a worst internal setup path
+# 1.6 ps away from sign-off's figure.
+HANDOFF_CASE = tests/cases/handoff_sdc_differs
+check-handoff-bad: | $(LOGS)
+	-DATABASE=$(HANDOFF_CASE)/database.txt SIGNED_DIR=$(HANDOFF_CASE) SIGNOFF_OUT=$(HANDOFF_CASE) \
+	  scripts/handoff_notes.sh timing $(HANDOFF_CASE) func_SS > $(LOGS)/handoff_sdc_bad.log 2>&1
+	grep "DIFFERS" $(LOGS)/handoff_sdc_bad.log
+	grep "^handoff_sdc_check: FAIL" $(LOGS)/handoff_sdc_bad.log

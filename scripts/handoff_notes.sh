@@ -4,7 +4,7 @@ set -euo pipefail
 signed_dir=${SIGNED_DIR:?}
 signoff_out=${SIGNOFF_OUT:?}
 report=$signoff_out/report.json
-database=$signed_dir/6_final.odb
+database=${DATABASE:-$signed_dir/6_final.odb}
 
 fail() {
   echo "handoff_notes: FAIL, $*" >&2
