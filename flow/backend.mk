@@ -136,7 +136,7 @@ $(BUILD)/handoff/sdc_%.txt: $(VIEWS)/ssbm_%.sdc $(VIEWS)/ssbm.v $(VIEWS)/ssbm.sp
 
 $(VIEWS)/sdc_check.txt: $(foreach view,$(TIMING_VIEWS),$(BUILD)/handoff/sdc_$(view).txt) scripts/handoff_notes.sh \
                         $(wildcard $(SIGNOFF_OUT)/report.json) | $(VIEWS)
-	SIGNED_DIR=$(SIGNOFF_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/handoff_notes.sh timing $(BUILD)/handoff $(TIMING_VIEWS) > $@
+	SIGNED_DIR=$(SIGNOFF_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/handoff_notes.sh timing $(BUILD)/handoff $(TIMING_VIEWS) > $@ || (cat $@; exit 1)
 
 # REPORTS
 $(VIEWS)/hold_buffer_area.txt: $(BUILD)/signed.inputs scripts/hold_buffer_area.tcl | $(LOGS) $(VIEWS)
