@@ -114,6 +114,7 @@ signoff: $(SIGNOFF_DIR)/6_final.gds
 	$(MAKE) check-backend FINAL_DIR=$(SIGNOFF_DIR) || failed="$$failed backend"; \
 	SCAN_NETLIST=$(SIGNOFF_DIR)/6_final.v scripts/scan_shift_sim.sh || failed="$$failed scan_shift_sim"; \
 	DB=$(SIGNOFF_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/6_final.spef $(OPENROAD) scripts/scan_passages.tcl || failed="$$failed scan_passages"; \
+	$(MAKE) integration-figures || failed="$$failed integration_figures"; \
 	scripts/reset_x_check.sh || failed="$$failed reset_x"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "SIGNOFF CHECKS PASSED"

@@ -5,7 +5,8 @@ CORNERS := SS TT FF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc \
-        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad
+        clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad \
+        tree-bus-report pin-map integration-figures integration-figures-bad
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
@@ -152,3 +153,39 @@ check-backend-bad: $(BUILD)/6_final.odb | $(LOGS)
 	  grep -qE "MISS|^$$check: FAIL$$" $(LOGS)/$${check}_bad.log || { echo "$$check failed without a miss on $$bad"; exit 1; }; \
 	  grep -E "^case:|MISS|^$$check:" $(LOGS)/$${check}_bad.log; \
 	done
+
+# FIGURES FOR CHIP INTEGRATION
+# They read a finished database and sign-off's output for it, and have no
+# prerequisites, so that they never start a flow stage. Run them after make signoff.
+SIGNOFF_OUT ?= build/signoff/ssbm
+INTEGRATION_DB = $(SIGNOFF_DIR)/6_final.odb
+
+tree-bus-report: | $(LOGS)
+	@DB=$(INTEGRATION_DB) PARASITICS=$(SIGNOFF_OUT)/parasitics $(TIMED) $(OPENROAD) scripts/tree_bus_report.tcl \
+	  > $(LOGS)/tree_bus_report.log 2>&1; status=$$?; cat $(LOGS)/tree_bus_report.log; exit $$status
+
+pin-map: | $(LOGS)
+	@DB=$(INTEGRATION_DB) $(OPENROAD) scripts/pin_map.tcl > $(LOGS)/pin_map.log 2>&1; status=$$?; \
+	  cat $(LOGS)/pin_map.log; exit $$status
+
+integration-figures: | $(LOGS)
+	@failed=""; \
+	$(MAKE) --no-print-directory tree-bus-report || failed="$$failed tree_bus_report"; \
+	$(MAKE) --no-print-directory pin-map || failed="$$failed pin_map"; \
+	jq -er '.checks.ir.items | if length == 0 then error("no ir items") else .[] | "ir \(.name): \(.text)" end' \
+	  $(SIGNOFF_OUT)/report.json || failed="$$failed ir"; \
+	if [ -n "$$failed" ]; then echo "INTEGRATION FIGURES FAILED:$$failed"; exit 1; fi
+
+# Passes only when the report fails for the reason that the bad input gives it.
+# One corner is enough for each, and the SPEF case stops before reading the database.
+integration-figures-bad: | $(LOGS)
+	@if CASE=tests/cases/antenna_bus_cut CORNERS=FF DB=$(INTEGRATION_DB) PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  $(OPENROAD) scripts/tree_bus_report.tcl > $(LOGS)/tree_bus_report_bad.log 2>&1; then \
+	  echo "tree_bus_report passed on tests/cases/antenna_bus_cut"; exit 1; fi
+	@grep -E "^case:|^FAIL|^tree_bus_report:" $(LOGS)/tree_bus_report_bad.log
+	@grep -q "^FAIL FF: no path" $(LOGS)/tree_bus_report_bad.log
+	@if CORNERS=FF DB=$(INTEGRATION_DB) PARASITICS=tests/cases/antenna_bus_cut $(OPENROAD) scripts/tree_bus_report.tcl \
+	  > $(LOGS)/tree_bus_report_nospef.log 2>&1; then echo "tree_bus_report passed without a SPEF"; exit 1; fi
+	@grep -E "^FAIL|^tree_bus_report:" $(LOGS)/tree_bus_report_nospef.log
+	@grep -q "FF.spef is missing" $(LOGS)/tree_bus_report_nospef.log
+
