@@ -6,7 +6,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc \
         clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad \
-        tree-bus-report pin-map integration-figures integration-figures-bad
+        tree-bus-report pin-map integration-figures integration-figures-bad unit-picture
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
@@ -189,3 +189,11 @@ integration-figures-bad: | $(LOGS)
 	@grep -E "^FAIL|^tree_bus_report:" $(LOGS)/tree_bus_report_nospef.log
 	@grep -q "FF.spef is missing" $(LOGS)/tree_bus_report_nospef.log
 
+# README PICTURE
+# The cells of the final database coloured by unit, without routing, written
+# over the committed runs/ssbm_units.png.
+unit-picture: | $(LOGS)
+	@DB=$(INTEGRATION_DB) OUT=$(BUILD)/unit_map.tsv $(OPENROAD) scripts/unit_map.tcl > $(LOGS)/unit_map.log 2>&1 \
+	  || { cat $(LOGS)/unit_map.log; exit 1; }
+	@grep "^unit_map:" $(LOGS)/unit_map.log
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(BUILD)/unit_map.tsv runs/ssbm_units.png
