@@ -174,6 +174,9 @@ integration-figures: | $(LOGS)
 	$(MAKE) --no-print-directory pin-map || failed="$$failed pin_map"; \
 	jq -er '.checks.ir.items | if length == 0 then error("no ir items") else .[] | "ir \(.name): \(.text)" end' \
 	  $(SIGNOFF_OUT)/report.json || failed="$$failed ir"; \
+	jq -er '[.figures | to_entries[] | select(.key | startswith("clock_arrival_scan_clk"))] | if length == 0 then error("no scan_clk arrival") else .[] | "\(.key | rtrimstr("_ns")) \(.value * 1000) ps" end' \
+	  $(SIGNOFF_OUT)/report.json || failed="$$failed scan_clk"; \
+	grep -E "^chain .* (flops|passage)" $(BUILD)/reports/scan_chains.txt || failed="$$failed scan_chains"; \
 	if [ -n "$$failed" ]; then echo "INTEGRATION FIGURES FAILED:$$failed"; exit 1; fi
 
 # Passes only when the report fails for the reason that the bad input gives it.

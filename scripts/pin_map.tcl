@@ -44,8 +44,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Ordered by edge, then by the first position along it.
+set order {}
+foreach key [dict keys $groups] {
+  set first [lindex [lsort -real [lmap bit [dict get $groups $key] {lindex $bit 1}]] 0]
+  lappend order [list [lindex $key 0] $first $key]
+}
+set keys [lmap entry [lsort -index 0 [lsort -real -index 1 $order]] {lindex $entry 2}]
+
 puts [format "%-6s %-5s %-22s %5s  %s" edge layer port pins "position along the edge (um)"]
-foreach key [lsort -index 0 [dict keys $groups]] {
+foreach key $keys {
   lassign $key edge layer port
   set bits [dict get $groups $key]
   if {$edge eq "top"} {
