@@ -16,7 +16,7 @@ bus, pin, drop and chain figures again from the database in
 sign-off, beside the shift simulation and the passage report that give the
 other scan figures, so the final run's figures come from that run. It takes
 about 4 minutes, of which the three corners of the timing report take 65 to
-80 s each.
+90 s each.
 
 Views
 =====
