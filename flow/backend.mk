@@ -7,7 +7,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: cts shift-hold groute route final gds eco handoff lef liberty netlist spef sdc database layout \
         clock-tree-report hold-buffer-area slvt-share utilization check-backend check-backend-bad \
         check-scan-passages-bad check-handoff-bad tree-bus-report pin-map integration-figures \
-        integration-figures-bad unit-picture
+        integration-figures-bad unit-picture groute-usage-picture
 
 # INPUTS OF THE BACK-END STAGES
 INPUTS_cts = $(BUILD)/3_place.odb constraints/func.sdc flow/common.tcl flow/cts.tcl
@@ -263,3 +263,12 @@ unit-picture: | $(LOGS)
 	  || { cat $(LOGS)/unit_map.log; exit 1; }
 	@grep "^unit_map:" $(LOGS)/unit_map.log
 	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(BUILD)/unit_map.tsv runs/ssbm_units.png
+
+# GLOBAL-ROUTE USAGE AROUND THE MACROS
+# Pictures of guide demand over track capacity on M5 to M7 beside the sample FIFO
+# column and the weight SRAM, where the supply stacks take tracks.
+groute-usage-picture: | $(LOGS)
+	DB=$(BUILD)/5_1_groute.odb OUT=$(BUILD)/reports/groute_usage.txt $(OPENROAD) scripts/groute_usage_map.tcl \
+	  > $(LOGS)/groute_usage.log 2>&1 || (tail -5 $(LOGS)/groute_usage.log; exit 1)
+	$(KLAYOUT_PYTHON) scripts/groute_usage_picture.py $(BUILD)/reports/groute_usage.txt runs/p9_groute_fifo.png 0,70,90,215
+	$(KLAYOUT_PYTHON) scripts/groute_usage_picture.py $(BUILD)/reports/groute_usage.txt runs/p9_groute_weights.png 150,200,237.168,282.15
