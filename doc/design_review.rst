@@ -180,3 +180,42 @@ Second review
        cancels the pending response before acknowledging. A write that has
        reached its target completes.
      - ``rst_ring`` and the ring unit bench.
+
+Layout findings
+===============
+
+Cases found in the routed databases, against the plan's floorplan. Both are
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In the P8 ECO database 510 of the 512 rank 1 registers of the antenna
+       bus stand along the south edge beside rank 2, not along the north edge.
+       No flow script holds them there. The rank-to-rank hop is then a few
+       microns with +6.2 ps of hold at FF, and the input hop carries about
+       270 ps of wire and buffers at SS. Timing is met, but the plan's
+       long rank-to-rank hop with no hold risk is not what was built.
+     - moderate
+     - Open. Rank 1 and rank 2 get placement regions in their 12 um bands
+       in the next placement run, from global placement on.
+     - ``make tree-bus-report`` gives the hop slacks per corner. No check
+       yet fails on a rank outside its band.
+   * - L2
+     - The fb, wu, ring and scan pins are placed by the pin placer after the
+       first global placement pass, so their positions can move with the
+       netlist, while chip integration plans with a frozen pin map. Only the
+       dl pins, ``clk_dl``, ``clk_core`` and ``rst_core_n`` are placed by
+       the floorplan.
+     - moderate
+     - Open. The pin map of the closure run is to be written out once and
+       placed by the floorplan from then on.
+     - ``make pin-map`` lists the pins by edge and layer. No check yet
+       compares them with a frozen map.
