@@ -121,6 +121,59 @@ estimate.
      - 0 router violations; sign-off drc passes
      - 116,758
      - not read
+   * - `p9_route <p9_route.rst>`_
+     - ``7113772`` (flow), ``41bcef9`` (detailed route)
+     - detailed route, final database, GDS
+     - -18.5 (sign-off parasitics, before the ECO)
+     - -0.14
+     - -0.1 ps before the ECO
+     - 0
+     - 0 router violations, 54 min, 23.4 GB peak
+     - 116,734 placed
+     - 33,712 (design area, macros included)
+   * - `p9_route <p9_route.rst>`_ (ECO)
+     - ``58fdbe4`` on P9's database
+     - ECO repair and reroute, final database, GDS, full sign-off run
+     - -0.4 (sign-off)
+     - -0.0004
+     - func +2.1 ps at FF, shift +2.1 ps at FF; 2.95% hold buffers
+     - 0 (incremental)
+     - 0 router violations; sign-off drc and lvs pass; drop 2.34% on both rails
+     - 116,779
+     - not read
+
+Stage time and memory
+=====================
+
+Wall time and peak memory of each stage of run P9, on this machine's 15
+cores, which other jobs shared. The flow stages run on 4 threads and detailed
+routing on 8. Peak memory is the maximum resident size that ``runtime.txt``
+records for stages started after ``41bcef9``. For the earlier stages it is
+the largest resident size seen by a 10 s sample of the process list, which
+began during global placement, so that figure is a lower bound.
+
+==========================================  =========  ===========
+Stage                                       Wall time  Peak memory
+==========================================  =========  ===========
+synthesis                                   3.0 min    0.6 GB
+floorplan and power grid                    1.6 min    1.8 GB
+global placement                            16.5 min   1.4 GB (lower bound)
+detailed placement                          1.1 min    1.2 GB
+clock trees                                 4.5 min    2.6 GB
+shift hold repair                           8.4 min    1.9 GB
+global route with repair                    19.2 min   3.9 GB
+detailed route (8 threads)                  59.5 min   24.0 GB
+final database and GDS                      3.1 min    3.6 GB
+ECO: sign-off parasitics (3 cores)          11.1 min   not measured
+ECO: shift session                          1.5 min    3.0 GB
+ECO: repair                                 4.3 min    5.5 GB
+ECO: detailed route (8 threads)             27.7 min   23.7 GB
+ECO: final database and GDS                 2.8 min    3.6 GB
+sign-off run (``-j 12``)                    39 min       not measured
+==========================================  =========  ===========
+
+From an empty build folder, ``make signoff`` therefore takes about
+3.4 hours of stages and sign-off plus about 15 minutes of own checks, of which the two detailed routes are 1.5 hours.
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.
