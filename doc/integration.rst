@@ -7,9 +7,11 @@ beamformer sits north of it and the DPD south. These notes give what the
 chip level must provide to place, clock, power, time and test the block, and
 what the block assumes of it.
 
-The figures below were measured on the final database of run P8 ECO (the
-second ECO run, stage of commit ``0e1d657`` on P8's database) with sign-off's
-parasitics of that run. ``make integration-figures`` prints the tree, antenna
+The tree, antenna bus and drop figures below were measured on the final
+database of run P9 ECO (stage of commit ``58fdbe4`` on P9's database) with
+sign-off's parasitics of that run. The pin map and the chain figures are from
+run P8 ECO (the second ECO run, stage of ``0e1d657``), since the pins and
+chains can move between runs (design review row L2). ``make integration-figures`` prints the tree, antenna
 bus, pin, drop and chain figures again from the database in
 ``$(SIGNOFF_DIR)`` and the sign-off output in ``$(SIGNOFF_OUT)`` (by default
 ``build/ssbm/eco`` and ``build/signoff/ssbm``). ``make signoff`` runs it after
@@ -92,20 +94,20 @@ each other. Each drives its own tree, built to an insertion delay of at most
 neighbours' trees are matched to. Insertion delay is taken at each register
 clock pin midway between early and late arrival, from the clock pin with its
 driving cell, and is judged on the latest register. SRAM clock pins are left
-out. Run P8 ECO, in ps:
+out. Run P9 ECO, in ps:
 
 ==========  =======  =====================  =====================  =====================
 Tree        Sinks    SS mean, max, skew     TT mean, max, skew     FF mean, max, skew
 ==========  =======  =====================  =====================  =====================
-clk_core    18,339   309.9, 340.5, 45.2     248.0, 277.1, 42.8     216.4, 246.0, 42.6
-clk_fb      1,066    196.0, 205.3, 23.0     157.9, 166.8, 21.0     138.7, 147.3, 20.0
-clk_dl      1,024    245.9, 260.1, 27.2     199.7, 212.9, 24.1     176.4, 188.8, 22.3
-clk_ring    432      135.4, 141.1, 10.8     106.0, 110.9, 9.2      91.1, 95.8, 8.6
+clk_core    18,339   308.2, 341.9, 47.4     246.4, 277.9, 44.3     214.9, 246.5, 44.0
+clk_fb      1,066    197.1, 208.0, 25.5     158.5, 168.8, 23.2     139.0, 149.3, 22.3
+clk_dl      1,024    244.6, 261.1, 30.5     198.4, 214.0, 27.2     175.2, 189.9, 25.3
+clk_ring    432      134.9, 140.5, 10.3     105.6, 110.3, 8.7      90.8, 95.2, 8.0
 ==========  =======  =====================  =====================  =====================
 
 Every tree is inside 350 ps and 80 ps at every corner. clk_core has the least
-margin, 9.5 ps on its latest register at SS. The mean arrival is below 350 ps
-on every tree, by 40 ps on clk_core and 104 ps on clk_dl at SS. Since the port
+margin, 8.1 ps on its latest register at SS. The mean arrival is below 350 ps
+on every tree, by 42 ps on clk_core and 105 ps on clk_dl at SS. Since the port
 budgets count from this block's mean arrival, a neighbour whose registers see
 the clock 350 ps after the chip's clock point sees it that much later than
 this block does. The chip level either delays this block's clock pin by the
@@ -125,16 +127,16 @@ exactly two clk_dl cycles after it enters. No stage can be added, because the
 neighbours fix the latency. The neighbours' budgets are 0.9 ns outside the
 block on each side, as both the minimum and the maximum delay.
 
-Run P8 ECO, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
+Run P9 ECO, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
 
 =========================  =================  =================  =================
 Hop                        SS setup, hold     TT setup, hold     FF setup, hold
 =========================  =================  =================  =================
-``dl_in_data`` to rank 1   +699.5, +921.8     +775.9, +915.8     +819.2, +908.0
-rank 1 to rank 2           +1707.3, +36.0     +1772.9, +16.7     +1811.4, +6.2
-rank 2 to ``dl_out_data``  +739.1, +987.8     +828.0, +958.1     +881.9, +939.2
-clk_dl mean at rank 1      246.0              199.8              176.5
-clk_dl mean at rank 2      245.7              199.5              176.3
+``dl_in_data`` to rank 1   +717.9, +905.4     +784.5, +900.7     +816.8, +894.4
+rank 1 to rank 2           +1707.9, +33.9     +1773.5, +15.5     +1812.1, +5.6
+rank 2 to ``dl_out_data``  +738.7, +986.9     +830.0, +956.9     +884.7, +938.6
+clk_dl mean at rank 1      244.7              198.5              175.4
+clk_dl mean at rank 2      244.4              198.3              175.1
 =========================  =================  =================  =================
 
 The port hops rest on the clk_dl skew between the neighbours' registers and
@@ -147,19 +149,20 @@ allow this skew:
 ==========================  ======================  ======================  ======================
 Neighbour                   SS                      TT                      FF
 ==========================  ======================  ======================  ======================
-beamformer (``dl_in``)      -921.8 to +699.5        -915.8 to +775.9        -908.0 to +819.2
-DPD (``dl_out``)            -739.1 to +987.8        -828.0 to +958.1        -881.9 to +939.2
+beamformer (``dl_in``)      -905.4 to +717.9        -900.7 to +784.5        -894.4 to +816.8
+DPD (``dl_out``)            -738.7 to +986.9        -830.0 to +956.9        -884.7 to +938.6
 ==========================  ======================  ======================  ======================
 
 The fast-corner hold therefore allows the beamformer's clk_dl to arrive up to
-908 ps before this block's, and the DPD's up to 939 ps after it. The
+894 ps before this block's, and the DPD's up to 939 ps after it. The
 difference between neighbours' trees matched to 350 ps and this block's clk_dl
-(104 ps at SS) fits well inside every window.
+(105 ps at SS) fits well inside every window.
 
 The plan places rank 1 along the north edge. In the P8 ECO database 510 of its
 512 registers stand along the south edge beside rank 2. The run across the
 block is then inside the input hop (about 270 ps of buffers and wire at SS),
-and the rank-to-rank hop is a few microns long. Its hold at FF (+6.2 ps) then
+and the rank-to-rank hop is a few microns long. Its hold at FF (+6.2 ps in P8
+ECO, +5.6 ps in P9 ECO) then
 rests on the skew inside this block's clk_dl tree, which sign-off times. The
 port budgets are unaffected.
 
@@ -212,13 +215,12 @@ supply at the points       ideal
 =========================  ===========================================================
 
 ``scripts/bump_sources.tcl`` writes these points into the ``[power]`` table
-of the sign-off configuration. With them, sign-off's ir check of run P8 ECO
-gives 3.68% on VDD (at sample FIFO macro 2) and 4.67% on VSS (at sample FIFO
-macro 3), against 2.5%. This is open and listed in ``signoff/pending``. The
-FIFO macros stand at the west edge, and VSS has no bump column west of
-x = 43 um. The figure of the final run is the one that ``make
-integration-figures`` prints from sign-off's report, and it replaces the one
-above.
+of the sign-off configuration. With them, sign-off's ir check of run P9 ECO
+gives 2.34% on VDD and 2.34% on VSS, against 2.5%, with the grid's stacks at
+the sample FIFO macros and the weight SRAM (run P8, before them, gave 3.68%
+and 4.67%). The chip's bumps and grid must feed the block at these points or
+better. ``make integration-figures`` prints the figure of the run it reads
+from sign-off's report.
 
 Test
 ====
