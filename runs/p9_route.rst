@@ -151,9 +151,19 @@ at FF) and the four-state reset check.
 What follows
 ============
 
-The sum is the one open item. A second ECO with a larger setup margin was
-started on the same database and had not ended when this record was written.
-If the ECO cannot hold the sum, the placed report is the reason to split it
+The sum is the one open item of the full sign-off run. A second ECO with
+a 10 ps setup margin (``flow/eco.tcl`` of the merge after ``fd12f4e``) ran on
+the same P9 database: the repair reached +10.3 ps, 115 cells were added or
+resized and 266 nets rerouted (reroute 20 minutes, 22.7 GB peak). A
+sign-off run of parasitics and slack alone on its result (``--only
+parasitics,slack``, 11 minutes) passed all 42 timing items::
+
+   PASS  slack        42 of 42 items passed, 660 s
+   figures: period_ns=1 setup_slack_ns=0.000352 hold_slack_ns=0.002126
+
+Setup is +0.35 ps and hold +2.1 ps. The rest of the sign-off was not run on
+that result, so the pending row stays until a full run passes. If the ECO
+cannot hold the sum with margin, the placed report is the reason to split it
 over two stages in the RTL, as was done for the decimator.
 
 Not done in this run: the antenna-bus ranks still stand where the placer put
