@@ -157,9 +157,9 @@ close $channel
 puts "shift hold delay cells: $index"
 
 repair_design
-# The rerouted nets came out 4 ps slower than their estimate in run P8, so setup is
-# repaired with a margin.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# The rerouted nets came out 4 ps slower than their estimate in run P8 and 6 ps in P9,
+# so setup is repaired with a margin of 10 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -verbose
