@@ -152,7 +152,7 @@ What follows
 ============
 
 The sum is the one open item of the full sign-off run. A second ECO with
-a 10 ps setup margin (``flow/eco.tcl`` of the merge after ``fd12f4e``) ran on
+a 10 ps setup margin (``flow/eco.tcl`` as committed in ``43963cb``, run before its comment was updated) ran on
 the same P9 database: the repair reached +10.3 ps, 115 cells were added or
 resized and 266 nets rerouted (reroute 20 minutes, 22.7 GB peak). A
 sign-off run of parasitics and slack alone on its result (``--only
