@@ -23,22 +23,32 @@ about 4 minutes, of which the three corners of the timing report take 65 to
 Views
 =====
 
-``make handoff`` builds the views from a clean checkout:
+``make handoff`` builds the views from the database that ``make signoff``
+judged (``build/ssbm/eco``) into ``build/ssbm/views``:
 
 =============================  ===============================================
 View                           Contents
 =============================  ===============================================
+database                       the routed OpenROAD database
 GDS                            the routed block, kit cells as instances
 LEF                            abstract with signal pins on M5 and M6, supply
                                pins on M9, obstructions
-Liberty                        one timing view per corner, each written alone
+Liberty                        one timing view per mode and corner (``func``
+                               and ``shift`` at SS, TT and FF), each written
+                               in a session of its own
 netlist                        the final Verilog netlist with scan
-SPEF                           one per corner
-SDC                            ``func`` and ``shift`` modes
+SPEF                           one extraction for every corner
+SDC                            one per mode and corner, port delays resolved
+                               to numbers, readable in plain OpenSTA
+reports                        hold-buffer area, scan passages, the SDC
+                               comparison, and ``contents.txt`` with the
+                               commit and sign-off verdict
 =============================  ===============================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-extraction, and the corners differ only in their cell libraries.
+ASAP7 has one set of extraction rules, so every corner's SPEF would hold the
+same extraction; one SPEF is handed over, and the corners differ only in
+their cell libraries. The scan ports are timed only in ``shift``, so the
+chip's scan timing needs the shift views beside the functional ones.
 
 Pins
 ====
