@@ -7,11 +7,11 @@ beamformer sits north of it and the DPD south. These notes give what the
 chip level must provide to place, clock, power, time and test the block, and
 what the block assumes of it.
 
-The tree, antenna bus and drop figures below were measured on the final
-database of run P9 ECO (stage of commit ``58fdbe4`` on P9's database) with
-sign-off's parasitics of that run. The pin map and the chain figures are from
-run P8 ECO (the second ECO run, stage of ``0e1d657``), since the pins and
-chains can move between runs (design review row L2). ``make integration-figures`` prints the tree, antenna
+Every figure below was measured on the signed-off database of release 1.0:
+the final database of the ECO stage that ``make signoff`` built from a clean
+checkout of ``b9489d5``, with sign-off's parasitics of that run. The pins and
+chains can move between runs (design review row L2), so they are the release
+database's and no other's. ``make integration-figures`` prints the tree, antenna
 bus, pin, drop and chain figures again from the database in
 ``$(SIGNOFF_DIR)`` and the sign-off output in ``$(SIGNOFF_OUT)`` (by default
 ``build/ssbm/eco`` and ``build/signoff/ssbm``). ``make signoff`` runs it after
@@ -54,7 +54,7 @@ Pins
 ====
 
 The outline is 237.168 x 282.150 um. Positions run along the edge from the
-south-west corner, in um, as ``make pin-map`` prints them (run P8 ECO):
+south-west corner, in um, as ``make pin-map`` prints them (release run):
 
 ======  =====  ======================  =====  ==========================================
 Edge    Layer  Port                    Pins   Position
@@ -104,7 +104,7 @@ each other. Each drives its own tree, built to an insertion delay of at most
 neighbours' trees are matched to. Insertion delay is taken at each register
 clock pin midway between early and late arrival, from the clock pin with its
 driving cell, and is judged on the latest register. SRAM clock pins are left
-out. Run P9 ECO, in ps:
+out. Release run, in ps:
 
 ==========  =======  =====================  =====================  =====================
 Tree        Sinks    SS mean, max, skew     TT mean, max, skew     FF mean, max, skew
@@ -137,7 +137,7 @@ exactly two clk_dl cycles after it enters. No stage can be added, because the
 neighbours fix the latency. The neighbours' budgets are 0.9 ns outside the
 block on each side, as both the minimum and the maximum delay.
 
-Run P9 ECO, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
+Release run, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
 
 =========================  =================  =================  =================
 Hop                        SS setup, hold     TT setup, hold     FF setup, hold
@@ -169,11 +169,11 @@ difference between neighbours' trees matched to 350 ps and this block's clk_dl
 (105 ps at SS) fits well inside every window.
 
 The plan places rank 1 along the north edge. In the P8 ECO database 510 of its
-512 registers stand along the south edge beside rank 2. The run across the
+512 registers stand along the south edge beside rank 2, and no flow script
+has changed that since. The run across the
 block is then inside the input hop (about 270 ps of buffers and wire at SS),
 and the rank-to-rank hop is a few microns long. Its hold at FF (+6.2 ps in P8
-ECO, +5.6 ps in P9 ECO) then
-rests on the skew inside this block's clk_dl tree, which sign-off times. The
+ECO, +5.6 ps in the release run) then rests on the skew inside this block's clk_dl tree, which sign-off times. The
 port budgets are unaffected.
 
 Port budgets
@@ -225,8 +225,8 @@ supply at the points       ideal
 =========================  ===========================================================
 
 ``scripts/bump_sources.tcl`` writes these points into the ``[power]`` table
-of the sign-off configuration. With them, sign-off's ir check of run P9 ECO
-gives 2.34% on VDD and 2.34% on VSS, against 2.5%, with the grid's stacks at
+of the sign-off configuration. With them, sign-off's ir check of the release
+run gives 2.337% on VDD and 2.336% on VSS, against 2.5%, with the grid's stacks at
 the sample FIFO macros and the weight SRAM (run P8, before them, gave 3.68%
 and 4.67%). The chip's bumps and grid must feed the block at these points or
 better. ``make integration-figures`` prints the figure of the run it reads
@@ -236,9 +236,9 @@ Test
 ====
 
 The 16 scan chains run from ``scan_in[n]`` to ``scan_out[n]`` on
-``scan_clk``, 10 ns (100 MHz), in shift mode only. They were stitched by
-location at placement of run P8, and the shift simulation of the final
-netlist of run P8 ECO found all of them intact:
+``scan_clk``, 10 ns (100 MHz), in shift mode only. They are stitched by
+location at placement, and the shift simulation of the final netlist of the
+release run found all of them intact:
 
 =========  ================================  ===========  =====================================
 Chain      Tree                              Scan flops   Lockup latch
@@ -252,13 +252,13 @@ Chain      Tree                              Scan flops   Lockup latch
 
 The chains hold 20,797 scan flops. A lockup latch holds the bit for half a
 cycle and adds no shift. Every scan flop inverts, so the output of chains 0,
-2, 6, 9 and 13, whose lengths are odd, is inverted. In shift the one passage between trees holds by +5,066 ps at FF,
-and sign-off's shift hold over the block is +4.3 ps at FF (run P8 ECO).
+2, 6, 9 and 13, whose lengths are odd, is inverted. In shift the one passage between trees holds by +5,071 ps at FF,
+and sign-off's shift hold over the block is +2.1 ps at FF (release run).
 
 The tester changes ``scan_in`` between 1 and 3 ns after the ``scan_clk`` edge
 and samples ``scan_out`` 3 ns before the next edge, both counted from the
-mean ``scan_clk`` arrival at the registers (419.8 ps at SS and 288.1 ps at FF
-in run P8 ECO).
+mean ``scan_clk`` arrival at the registers (416.9 ps at SS, 330.7 ps at TT
+and 285.7 ps at FF in the release run).
 
 Test-mode pin rules:
 

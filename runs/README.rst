@@ -141,9 +141,25 @@ estimate.
      - 0 router violations; sign-off drc and lvs pass; drop 2.34% on both rails
      - 116,779
      - not read
+   * - `release_1.0 <release_1.0.rst>`_
+     - ``b9489d5``, clean checkout
+     - every stage from an empty build folder, ECO with a 10 ps setup margin, full sign-off, own checks, hand-off views
+     - +0.35 (sign-off)
+     - 0
+     - func +2.1 ps at FF, shift +2.1 ps at FF; 2.95% hold buffers
+     - 0
+     - 0 router violations; sign-off drc and lvs pass; drop 2.337% and 2.336%; SIGNOFF PASS
+     - 116,780
+     - 17,810 (standard cells)
 
 Stage time and memory
 =====================
+
+The release run's page, `release_1.0 <release_1.0.rst>`_, gives the wall time
+and peak memory of every stage of ``make signoff`` from an empty build folder
+(4.2 hours in all: the two detailed routes 70 and 31 minutes at under 24 GB,
+the sign-off run 55 minutes). The table below is run P9's, kept for
+comparison.
 
 Wall time and peak memory of each stage of run P9, on this machine's 15
 cores, which other jobs shared. The flow stages run on 4 threads and detailed
@@ -172,8 +188,10 @@ ECO: final database and GDS                 2.8 min    3.6 GB
 sign-off run (``-j 12``)                    39 min       not measured
 ==========================================  =========  ===========
 
-From an empty build folder, ``make signoff`` therefore takes about
-3.4 hours of stages and sign-off plus about 15 minutes of own checks, of which the two detailed routes are 1.5 hours.
+From these figures, ``make signoff`` from an empty build folder was
+estimated at about 3.4 hours plus about 15 minutes of own checks; the release
+run took 4.2 hours, with the first detailed route 11 minutes and the sign-off
+run 16 minutes longer than in P9.
 
 Each run's own page gives the tool's lines, the diagnosis and the fix that
 followed.
