@@ -75,6 +75,15 @@ Own checks, from the same ``make signoff``::
    tree_bus_report: PASS
    RESET X CHECK PASS: 11056 output samples known over 300 clk_ring cycles after release
 
+Hand-off
+========
+
+``make handoff`` in the same checkout ended after 1,167 s and wrote the views
+from ``build/ssbm/eco``; its list of files names commit ``b9489d5`` and the
+verdict ``SIGNOFF PASS``. ``release_1.0_handoff.txt`` holds excerpts: the
+list, the comparison of each hand-off SDC with sign-off's slack, the
+hold-buffer area and the scan passage.
+
 What changed against the P9 ECO run
 ===================================
 
