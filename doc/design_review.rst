@@ -184,8 +184,8 @@ Second review
 Layout findings
 ===============
 
-Cases found in the routed databases, against the plan's floorplan. Both are
-open.
+Cases found in the routed databases. L1 and L2, against the plan's
+floorplan, are open; L3 is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +219,16 @@ open.
        placed by the floorplan from then on.
      - ``make pin-map`` lists the pins by edge and layer. No check yet
        compares them with a frozen map.
+   * - L3
+     - The ECO's detailed reroute changes the wires of the nets that its
+       repair touched. In run P9 the repair left the correlator lane 0 sum
+       ``s3_wi[17]`` to ``s4_w_sum[18]`` at +5.5 ps of setup, and after the
+       reroute sign-off measured -0.4 ps at func SS: the repair's margin was
+       smaller than what the reroute costs.
+     - moderate
+     - The ECO repairs setup to a 10 ps margin (``flow/eco.tcl``), above the
+       6 ps that the reroute cost in P9.
+     - Release run: +10.3 ps after the repair, +0.35 ps in sign-off, so the
+       reroute cost 9.9 ps there, more than in P9. The margin left is under
+       1 ps; a later netlist or ECO change must be judged on sign-off's
+       figure, not the repair's.
