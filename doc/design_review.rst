@@ -221,14 +221,16 @@ floorplan, are open; L3 is fixed.
        compares them with a frozen map.
    * - L3
      - The ECO's detailed reroute changes the wires of the nets that its
-       repair touched. In run P9 the repair left the correlator lane 0 sum
-       ``s3_wi[17]`` to ``s4_w_sum[18]`` at +5.5 ps of setup, and after the
-       reroute sign-off measured -0.4 ps at func SS: the repair's margin was
+       repair touched. In run P9 the repair left setup at +5.5 ps or more
+       on every endpoint, and after the reroute sign-off measured -0.4 ps at
+       func SS on the correlator lane 0 sum ``s3_wi[17]`` to
+       ``s4_w_sum[18]``: the repair's margin was
        smaller than what the reroute costs.
      - moderate
      - The ECO repairs setup to a 10 ps margin (``flow/eco.tcl``), above the
        6 ps that the reroute cost in P9.
-     - Release run: +10.3 ps after the repair, +0.35 ps in sign-off, so the
-       reroute cost 9.9 ps there, more than in P9. The margin left is under
+     - Release run: +10.3 ps after the repair, +0.35 ps in sign-off: the
+       worst setup after the repair was +10.3 ps, so the reroute cost that
+       path at least 9.9 ps, more than in P9. The margin left is under
        1 ps; a later netlist or ECO change must be judged on sign-off's
        figure, not the repair's.

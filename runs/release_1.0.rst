@@ -109,8 +109,9 @@ verdict                              SIGNOFF FAIL            SIGNOFF PASS
 
 The setup margin at func SS is +0.35 ps on the same correlator lane sum that
 failed before; the design meets it, but with less than a picosecond to spare.
-The reroute cost that path 9.9 ps here (from +10.3 ps at the repair), against
-5.9 ps in P9, so the 10 ps margin only just covers it (design review row L3).
+The repair left no endpoint below +10.3 ps, so the reroute cost that path at
+least 9.9 ps here, against at least 5.9 ps in P9, and the 10 ps margin only
+just covers it (design review row L3).
 Splitting that sum over two pipeline stages in the RTL, the fallback had the
 ECO not held it, was not needed and was not made.
 
