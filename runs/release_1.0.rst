@@ -34,6 +34,13 @@ Verdict
    SIGNOFF CHECKS PASSED
    make signoff exit 0 after 15181 s
 
+The run with ``--release`` (``signoff run signoff/ssbm.toml -D
+stage_dir=build/ssbm/eco --release -j 8`` into a folder of its own, 52
+minutes) on the same database gave the same figures and verdict, with
+``"release": true`` in its report::
+
+   SIGNOFF PASS ssbm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The lock check is not applicable in a checkout that has no locked copy beside
 it ("there is no ../shared/lock, so nothing was compared"); in the working
 checkout ``signoff lock`` ends in ``LOCK PASS`` on the same files. The other
