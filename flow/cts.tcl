@@ -304,6 +304,80 @@ proc is_leaf_buffer {inst} {
   return 0
 }
 
+# FAR LEAVES
+# The tree builder hangs a few leaf clusters on a last-level tap 120 to 150 um away, such as the
+# channelizer's oscillator registers and the west end of the correlator's estimate history, which
+# came 40 to 50 ps later than their trees' mean at SS. repair_clock_nets then put a repeater beside
+# one such tap, where it shortens no wire. Those repeaters are removed, and a leaf more than 50 um
+# from its tap moves to the nearest tap of the same tree and level when that is 20 um nearer.
+proc location_distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+set repeater_count 0
+foreach inst [$block getInsts] {
+  if {![string match max_length* [$inst getName]] && ![string match wire* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  if {[$input_net getSigType] ne "CLOCK" || [$input_net getFirstOutput] eq "NULL"} continue
+  if {[location_distance $inst [[$input_net getFirstOutput] getInst]] > [ord::microns_to_dbu 10.0]} continue
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength [lmap iterm $loads { expr {[is_leaf_buffer [$iterm getInst]] ? [continue] : $iterm} }]]} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "[$inst getName] removed beside [[[$input_net getFirstOutput] getInst] getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr repeater_count
+}
+
+proc tap_level {net} {
+  set depth 0
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [list [$driver getName] $depth]
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list none $depth]
+}
+
+set leaf_buffers [lmap inst [$block getInsts] { expr {[is_leaf_buffer $inst] ? $inst : [continue]} }]
+set taps {}
+foreach leaf $leaf_buffers {
+  set tap_net [[$leaf findITerm A] getNet]
+  dict set taps [tap_level $tap_net] [$tap_net getName] $tap_net
+}
+
+set moved_count 0
+foreach leaf $leaf_buffers {
+  set input [$leaf findITerm A]
+  set tap_net [$input getNet]
+  set distance [location_distance $leaf [[$tap_net getFirstOutput] getInst]]
+  if {$distance <= [ord::microns_to_dbu 50.0]} continue
+  set best_distance $distance
+  set best_net $tap_net
+  foreach candidate [dict values [dict get $taps [tap_level $tap_net]]] {
+    set candidate_distance [location_distance $leaf [[$candidate getFirstOutput] getInst]]
+    if {$candidate_distance < $best_distance} {
+      set best_distance $candidate_distance
+      set best_net $candidate
+    }
+  }
+  if {$best_distance > $distance - [ord::microns_to_dbu 20.0]} continue
+  $input disconnect
+  $input connect $best_net
+  puts "[$leaf getName] moved from [$tap_net getName] to [$best_net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um in place of [format %.1f [ord::dbu_to_microns $distance]] um"
+  incr moved_count
+}
+puts "Far leaves: $repeater_count repeaters removed, $moved_count leaves moved"
+
 set parent_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
