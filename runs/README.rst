@@ -181,6 +181,16 @@ estimate.
      - not run
      - 117,972
      - 18,039
+   * - `p11_clock_trials <p11_clock_trials.rst>`_
+     - ``98b9266`` to ``4777215`` on P11's placed database
+     - clock tree stage only, four trials
+     - +38.5 to +11.2 (clock tree stage)
+     - not read
+     - +9.80 ps at the clock tree stage
+     - not run
+     - not run
+     - not read
+     - not read
 
 Stage time and memory
 =====================
