@@ -254,13 +254,18 @@ release 1.1 run has measured them after routing and sign-off. L4 is open.
        at 341.9 ps, so P11 would sign off near 372 ps against the 350 ps
        limit. The tree has 19,250 sinks against 18,339 in 1.0.
      - serious
-     - Open. The branch to that register has both a wire-length buffer
-       from the tree builder's repair and a group buffer from
-       ``flow/cts.tcl`` after its last tap, 88 ps for the last three
-       buffers, because the oscillator's registers stand far from the
-       channelizer's other clock taps. The tree as built is already
-       29 ps later at the tail and 16 ps on the mean than 1.0's at the same
-       stage. No fix has been tried yet.
+     - Fixed in ``4777215``, to be confirmed by the release 1.1 run. The
+       correlator's larger tree took one more H-tree level and the tree
+       builder padded the other branches to it (16 ps on the mean), the
+       oscillator's leaf hung on a tap 147 um away through a repeater that
+       stood beside the tap, and the trunk from the north pin ran 183 um to
+       the tree's first buffer at the core's centre (112 ps). The clk_core
+       and rst_core_n pins moved to the east edge at mid-height, 92 um from
+       that buffer, and ``flow/cts.tcl`` removes repeaters that stand beside
+       their driver and moves each leaf more than 50 um from its tap to a
+       nearer tap of the same depth. On P11's placement the clock tree
+       stage's estimate fell from 388.5 to 352.5 ps (1.0: 359.2 ps at the
+       same stage). See ``runs/p11_clock_trials.rst``.
      - ``make tree-bus-report`` and the clock tree report in ``make
        signoff``.
 
