@@ -93,18 +93,12 @@ Buses run in ascending bit order from south to north and from west to east.
      - ``dl_out_data``
      - as ``antenna_in``, so each bit stands below its ``dl_in_data`` bit
      - 0.336
-   * - ``dl_clock``
+   * - ``core_clocks``
      - north
      - M5
-     - ``clk_dl``
-     - two tracks east of ``dl_in_data[254]``, between the middle bits
+     - ``clk_dl``, ``clk_core``, ``rst_core_n``
+     - from two tracks east of ``dl_in_data[254]``, between the middle bits
      - 0.336
-   * - ``core_clock``
-     - east
-     - M6
-     - ``clk_core``, ``rst_core_n``
-     - centred on the core's mid-height
-     - 0.512
    * - ``weight_updates``
      - north
      - M5
@@ -158,6 +152,8 @@ Edge    Layer  Port                    Pins   Position
 ======  =====  ======================  =====  ==========================================
 north   M5     ``dl_in_data[511:0]``   512    15.756 to 187.452, pitch 0.336
 north   M5     ``clk_dl``              1      101.196
+north   M5     ``clk_core``            1      101.532
+north   M5     ``rst_core_n``          1      101.868
 north   M5     ``wu_valid``            1      215.340
 north   M5     ``wu_ready``            1      215.580
 north   M5     ``wu_data[63:0]``       64     215.820 to 230.940, pitch 0.240
@@ -173,8 +169,6 @@ west    M6     ``fb_frame``            1      206.288
 west    M6     ``fb_ant_sel[1:0]``     2      206.672 to 207.056, pitch 0.384
 east    M6     ``scan_en``             1      5.712
 east    M6     ``scan_in[15:0]``       16     6.224 to 13.904, pitch 0.512
-east    M6     ``clk_core``            1      140.880
-east    M6     ``rst_core_n``          1      141.392
 east    M6     ``clk_ring``            1      218.896
 east    M6     ``rst_ring_n``          1      219.408
 east    M6     ``scan_clk``            1      219.920
@@ -193,21 +187,10 @@ can run straight through the chip.
 Pins moved against release 1.0
 ------------------------------
 
-The 512 ``dl_in_data`` and 512 ``dl_out_data`` pins and ``clk_dl`` keep
-their release 1.0 positions. ``clk_core`` and ``rst_core_n`` moved to the
-east edge, as below. Every other signal pin moved along its own edge and on
-its own layer, because the pin placer of release 1.0 ordered them by where
-their registers fell.
-
-- ``clk_core`` and ``rst_core_n`` (from the north edge at 101.532 and
-  101.868 um to the east edge at 140.880 and 141.392 um, M6): the clk_core
-  tree starts at the core's centre, where the tree builder puts its first
-  buffer (144.8, 142.3 um in run P11), because it serves the whole die. From
-  the north pin the trunk ran 183 um to it and took 112 ps at SS. The east
-  edge at mid-height is the nearest pin position, 92 um away. On the clock
-  tree stage of run P11 this cut clk_core's insertion delay at SS by 24 ps
-  (mean 346.3 to 322.8 ps, max 377.0 to 352.5 ps, by the placement
-  estimate). The reset pin stays beside its clock.
+The 512 ``dl_in_data`` and 512 ``dl_out_data`` pins, ``clk_dl``,
+``clk_core`` and ``rst_core_n`` keep their release 1.0 positions. Every
+other signal pin moved along its own edge and on its own layer, because the
+pin placer of release 1.0 ordered them by where their registers fell.
 
 - ``fb_data[255:0]`` (252 pins moved, by 0.128 to 19.968 um; four fell on
   their old positions): in bit order in four groups of 64, each centred on

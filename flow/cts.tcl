@@ -160,6 +160,36 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $root_net
 }
 
+# GATE LEVEL
+# Below the core clock's root the tree builder builds an H-tree over the four clock
+# gates, whose first level only splits them in pairs, and then pads each gate's
+# branch with delay buffers anyway. That level added 28 ps to the correlator's and
+# channelizer's gates, the latest branches, in run P11. Each buffer of the level
+# whose loads are all gates or delay buffers is removed, and the root drives them.
+set level_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_1_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set driver [$input_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_0_* [[$driver getInst] getName]]} continue
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  set others [lmap iterm $loads {
+    set name [[$iterm getInst] getName]
+    expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [string match delaybuf* $name] ? [continue] : $iterm}
+  }]
+  if {[llength $others] || ![llength $loads]} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "[$inst getName] removed, [llength $loads] loads on [$input_net getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr level_count
+}
+puts "Gate level buffers removed: $level_count"
+
 # STRAY SINKS
 # A register that the tree builder hangs on a branching net, between buffers, is
 # clocked one level early. Each one moves to the nearest leaf below that net.
@@ -276,13 +306,14 @@ foreach entry $wide_leaves {
 }
 puts "Wide leaves split: $split_count"
 
-# LEAF GROUP BUFFERS
+# LEAF GROUPS
 # The tree builder stops splitting an H-tree on the mean count of sinks per branch,
 # so a dense corner's last branch net can drive many leaf buffers over a long wire
 # (22 over 173 um for the free clk_core registers in the north-east, 54 ps later
-# than the rest at SS). Every net above the leaf buffers therefore gets one more
-# level, a buffer for each group of its leaf buffers within 40 um. A group more
-# than 50 um from the driver gets its buffer halfway, to halve the wire's delay.
+# than the rest at SS). The leaf buffers of each such net are grouped within 40 um,
+# and each group beyond the first gets a copy of the net's driver, fed from the
+# driver's own input, so that no level is added. A driver or copy more than 50 um
+# from its group stands halfway, to halve the wire's delay.
 proc leaf_groups {iterms} {
   set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
   set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
@@ -378,6 +409,66 @@ foreach leaf $leaf_buffers {
 }
 puts "Far leaves: $repeater_count repeaters removed, $moved_count leaves moved"
 
+# A leaf still more than 100 um from its tap is fed from the point of its tree, at any
+# depth, whose predicted arrival comes nearest the tree's mean leaf arrival. The
+# prediction is the point's arrival plus 29 ps and 0.5 ps/um for the two BUFx16f
+# segments that then reach the leaf, as measured on the far leaves of run P11 at SS.
+set ::clock_tree_built 1
+read_sdc $cts_sdc
+estimate_parasitics -placement
+
+proc output_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+set tree_points {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} continue
+  if {[is_leaf_buffer $driver]} continue
+  set root [lindex [tap_level $net] 0]
+  if {[string match ICG* $master]} { set root [$driver getName] }
+  dict lappend tree_points $root $net
+}
+
+set leaf_buffers [lmap inst [$block getInsts] { expr {[is_leaf_buffer $inst] ? $inst : [continue]} }]
+set leaf_arrivals {}
+foreach leaf $leaf_buffers {
+  dict lappend leaf_arrivals [lindex [tap_level [[$leaf findITerm A] getNet]] 0] [output_arrival [[$leaf findITerm Y] getNet]]
+}
+
+set refed_count 0
+foreach leaf $leaf_buffers {
+  set input [$leaf findITerm A]
+  set tap_net [$input getNet]
+  if {[location_distance $leaf [[$tap_net getFirstOutput] getInst]] <= [ord::microns_to_dbu 100.0]} continue
+  set root [lindex [tap_level $tap_net] 0]
+  if {![dict exists $tree_points $root]} continue
+  set arrivals [dict get $leaf_arrivals $root]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  set arrival [output_arrival [[$leaf findITerm Y] getNet]]
+  set best_error [expr {abs($arrival - $mean)}]
+  set best_net ""
+  foreach candidate [dict get $tree_points $root] {
+    set distance [ord::dbu_to_microns [location_distance $leaf [[$candidate getFirstOutput] getInst]]]
+    set predicted [expr {[output_arrival $candidate] + 29.0 + 0.5 * $distance}]
+    if {abs($predicted - $mean) < $best_error - 15.0} {
+      set best_error [expr {abs($predicted - $mean)}]
+      set best_net $candidate
+    }
+  }
+  if {$best_net eq ""} continue
+  $input disconnect
+  $input connect $best_net
+  puts "[$leaf getName] fed from [$best_net getName], predicted [format %.1f [expr {$mean + 0.0}]] ps tree mean, [format %.1f $arrival] ps before"
+  incr refed_count
+}
+puts "Far leaves fed from earlier points: $refed_count"
+
 set parent_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -387,27 +478,53 @@ foreach net [$block getNets] {
   }
 }
 
+proc group_place {group x0 y0} {
+  lassign [centre $group] x y
+  if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu 50.0]} {
+    set x [expr {($x + $x0) / 2}]
+    set y [expr {($y + $y0) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc group_distance {x0 y0 group} {
+  lassign [centre $group] x y
+  return [expr {abs($x - $x0) + abs($y - $y0)}]
+}
+
 set group_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set group_count 0
 foreach entry $parent_nets {
   lassign $entry net leaf_inputs
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-  foreach group [leaf_groups $leaf_inputs] {
-    set buffer [odb::dbInst_create $block $group_master clkbuf_group_$group_count]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set groups [lsort -command [list apply {{x0 y0 first second} {
+    expr {[group_distance $x0 $y0 $first] - [group_distance $x0 $y0 $second]}
+  }} $driver_x $driver_y] [leaf_groups $leaf_inputs]]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+
+  # A gate or a net with other loads keeps its driver, and every group gets a buffer.
+  set copies [expr {[string match BUF* [[$driver getMaster] getName]] && [llength $loads] == [llength $leaf_inputs]}]
+  if {$copies} {
+    $driver setLocation {*}[group_place [lindex $groups 0] $driver_x $driver_y]
+    set groups [lrange $groups 1 end]
+    set master [$driver getMaster]
+    set input_net [[$driver findITerm A] getNet]
+  } else {
+    set master $group_master
+    set input_net $net
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master clkbuf_group_$group_count]
     set group_net [odb::dbNet_create $block clknet_group_$group_count]
     $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $group_net
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $group_net
     }
-    lassign [centre $group] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 50.0]} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[group_place $group $driver_x $driver_y]
     $buffer setPlacementStatus PLACED
     incr group_count
   }

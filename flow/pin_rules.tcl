@@ -74,10 +74,8 @@ proc pin_plan {block wu_span halo} {
       {dl_in_data}
     antenna_out       south M5 center fit   {$dl_x0} {$dl_x1}
       {dl_out_data}
-    dl_clock          north M5 low    {$step(antenna_in)} {$first(antenna_in) + 254 * $step(antenna_in) + 2 * $track(M5)} -
-      {clk_dl}
-    core_clock        east  M6 center 0.512 {($core_y0 + $core_y1) / 2 - 2} {($core_y0 + $core_y1) / 2 + 2}
-      {clk_core rst_core_n}
+    core_clocks       north M5 low    {$step(antenna_in)} {$first(antenna_in) + 254 * $step(antenna_in) + 2 * $track(M5)} -
+      {clk_dl clk_core rst_core_n}
     weight_updates    north M5 center 0.240 {$weight_x0} {$weight_x1}
       {wu_valid wu_ready wu_data}
     feedback_0        west  M6 center 0.384 {$fifo_y0(0)} {$fifo_y1(0)}
