@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad check-rank-bands-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -119,6 +119,20 @@ corr-bench-bad: | $(LOGS)
 	grep -m 3 "BENCH FAIL: symbol" $(LOGS)/corr_bench_bad.log
 	grep -q "BENCH FAIL: symbol .* in ALIGN" $(LOGS)/corr_bench_bad.log
 
+# Passes only when the correlator unit bench fails on a copy whose saturation flag is set from
+# the sum's bit 24 alone, on the error sum and on nothing else. The bench's rail burst carries two
+# error sums past 2^25 in one step with bit 24 clear, which that flag misses.
+corr-bench-sat-bad: | $(LOGS)
+	rm -rf $(BUILD)/corr_flag_bit24
+	mkdir -p $(BUILD)/corr_flag_bit24
+	cp -r rtl models model tests $(BUILD)/corr_flag_bit24/
+	patch -p1 -s -d $(BUILD)/corr_flag_bit24 < tests/cases/corr_flag_bit24/flag_bit24.patch
+	-LANES=2 BUILD=$(abspath $(BUILD))/corr_flag_bit24/unit sh $(BUILD)/corr_flag_bit24/tests/unit/corr/run.sh \
+	  > $(LOGS)/corr_bench_sat_bad.log 2>&1
+	grep -m 3 "BENCH FAIL: entry" $(LOGS)/corr_bench_sat_bad.log
+	grep -q "BENCH FAIL: entry .* error sum is .*, expected ffffff" $(LOGS)/corr_bench_sat_bad.log
+	test -z "$$(grep "BENCH FAIL" $(LOGS)/corr_bench_sat_bad.log | grep -v -e "result word" -e "error sum" -e "errors$$")"
+
 # The [power] source points of the sign-off configuration follow the M9 straps, so they are
 # written again whenever the grid changes; the target shows the difference.
 bump-sources: $(BUILD)/2_floorplan.odb
@@ -144,6 +158,7 @@ ci:
 	scripts/reset_x_check.sh || failed="$$failed reset_x"; \
 	$(MAKE) corr-bench || failed="$$failed corr_bench"; \
 	$(MAKE) corr-bench-bad || failed="$$failed corr_bench_bad"; \
+	$(MAKE) corr-bench-sat-bad || failed="$$failed corr_bench_sat_bad"; \
 	$(MAKE) ci-flow || failed="$$failed flow"; \
 	if [ -f $(BUILD)/3_place.odb ]; then \
 	  signoff run signoff/ssbm.toml --early $(BUILD)/3_place.odb || failed="$$failed early"; \

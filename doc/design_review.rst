@@ -362,8 +362,9 @@ written, each time by reading it against the requirements and the plan.
        ``clear`` would all have passed CI.
      - moderate
      - ``make ci`` runs the correlator unit bench at 2 to 6 lanes (``make
-       corr-bench``), which saturates 31 of 64 power sums and 20 of 64
-       error sums with its first seed. The change itself was proved equal
+       corr-bench``), which saturated 31 of 64 power sums and 20 of 64
+       error sums with its first seed over its first eight bursts, and 40
+       of 80 and 27 of 80 once the rail burst of J8 was added. The change itself was proved equal
        to the old adder at 2 to 6 lanes by induction.
      - ``make corr-bench`` in CI. At four lanes each of the three faults
        fails it with 7 to 21 wrong result words.
@@ -373,6 +374,14 @@ written, each time by reading it against the requirements and the plan.
        sum), passes the unit bench with seeds 1 and 2, since the same
        streams overflow again later.
      - minor
-     - Open. A stream whose two pilots at bins 56 and 57 sit at opposite
-       rails would reach it.
-     - None yet.
+     - The unit bench has a ninth burst, placed last so that the first eight
+       keep their stimulus. Stream 5 swings between opposite rails at PSS
+       bins 56 and 57, which adds one error term of exactly 2^25 to an
+       empty sum, and stream 10 does the same at SSS bins 56 and 57 onto a
+       sum of about 2^22. Both streams are quiet elsewhere. The
+       generator stops unless each of these sums passes 2^24 and a flag
+       taken from bit 24 alone would miss it.
+     - ``make corr-bench-sat-bad``, run in CI. The bench at two lanes fails
+       on ``tests/cases/corr_flag_bit24`` with two wrong error sums
+       (0x40bb2c and 0x802ef9 for 0xffffff) and nothing else. It fails the
+       same way at 2 to 6 lanes with seeds 1 and 2.

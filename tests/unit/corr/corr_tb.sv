@@ -345,6 +345,26 @@ module corr_tb;
     bench_we = 1'b0;
   endtask
 
+  // ENTRY FIELDS
+  string field_name [6] = '{"gain I", "gain Q", "power sum", "slope I", "slope Q", "error sum"};
+  int    field_low [6] = '{104, 80, 56, 40, 24, 0};
+  int    field_width [6] = '{24, 24, 24, 16, 16, 24};
+
+  // Names every field of a result entry that differs, so a saturation fault reads as such.
+  task automatic report_entry(input int index, input logic [127:0] entry, input logic [127:0] expected);
+    logic [23:0] mask;
+    logic [23:0] value;
+    logic [23:0] wanted;
+    for (int f = 0; f < 6; f++) begin
+      mask = 24'((1 << field_width[f]) - 1);
+      value = 24'(entry >> field_low[f]) & mask;
+      wanted = 24'(expected >> field_low[f]) & mask;
+      if (value !== wanted) begin
+        $display("BENCH FAIL: entry %0d %s is %h, expected %h", index, field_name[f], value, wanted);
+      end
+    end
+  endtask
+
   int kind;
   int gap;
   int seq;
@@ -402,6 +422,8 @@ module corr_tb;
       if (rdata !== result_expect[w]) begin
         $display("BENCH FAIL: result word %0d is %h, expected %h", w, rdata, result_expect[w]);
         errors++;
+        report_entry(2 * w, rdata[127:0], result_expect[w][127:0]);
+        report_entry(2 * w + 1, rdata[255:128], result_expect[w][255:128]);
       end
     end
 

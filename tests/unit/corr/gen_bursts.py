@@ -87,6 +87,12 @@ def bank_word(k):
 
 # SUMS AND ENTRY
 
+def stripped(yi, yq, xi, xq, is_dmrs):
+    if is_dmrs:
+        return (yi * xi + yq * xq) >> 1, (yq * xi - yi * xq) >> 1
+    return yi * xi, yq * xi
+
+
 def burst_sums(bins, cell_id, ssb):
     """bins[symbol][word][stream] = (i, q) -> per stream [gi, gq, p, si, sq, e]."""
     sums = [[0] * 6 for _ in range(STREAMS)]
@@ -95,12 +101,7 @@ def burst_sums(bins, cell_id, ssb):
             previous = None
             for k, xi, xq, is_dmrs in pilots:
                 yi, yq = bins[symbol][bank_word(k)][s]
-                if is_dmrs:
-                    zi = (yi * xi + yq * xq) >> 1
-                    zq = (yq * xi - yi * xq) >> 1
-                else:
-                    zi = yi * xi
-                    zq = yq * xi
+                zi, zq = stripped(yi, yq, xi, xq, is_dmrs)
                 total = sums[s]
                 total[0] += zi
                 total[1] += zq
@@ -180,9 +181,11 @@ def stream_style(rng):
     return rng.uniform(20000, 40000), 40000.0
 
 
-def random_bins(rng, cell_id, ssb):
+def random_bins(rng, cell_id, ssb, quiet=()):
     """bins[symbol][word][stream]: a channel times the reference on the pilots, noise elsewhere."""
     styles = [stream_style(rng) for _ in range(STREAMS)]
+    for s in quiet:
+        styles[s] = (300.0, 20.0)
     # A quarter of the streams sit on an axis, where a strong gain saturates G
     phases = [rng.choice((0, 0.5, 1, 1.5)) * np.pi if rng.random() < 0.25 else rng.uniform(0, 2 * np.pi)
               for _ in range(STREAMS)]
@@ -207,6 +210,66 @@ def random_bins(rng, cell_id, ssb):
             words.append(row)
         bins.append(words)
     return bins
+
+
+# RAIL STREAMS
+# The error ring keeps 24 sum bits and a sticky flag, and one term can reach 2^25. A step that carries
+# the sum into bits 26:25 with bit 24 clear is an overflow that a flag taken from bit 24 alone misses.
+# Each rail stream makes one such step at bins 56 and 57 and stays quiet elsewhere, so the sum never
+# shows bit 24 on its own.
+
+RAIL_CELL = 501                     # N_ID2 0, whose PSS signs differ at bins 56 and 57
+RAIL_STREAMS = ((5, 0), (10, 2))    # (stream, symbol): PSS onto an empty sum, SSS onto a small one
+RAIL = 32768
+
+
+def pilot_bin(pilot, zi, zq):
+    """The bin that strips to (zi, zq) on this pilot, within the 16-bit range."""
+    _, xi, xq, is_dmrs = pilot
+    if is_dmrs:
+        yi, yq = zi * xi - zq * xq, zi * xq + zq * xi
+    else:
+        yi, yq = zi * xi, zq * xi
+    return clamp(yi, -32768, 32767), clamp(yq, -32768, 32767)
+
+
+def drive_rails(bins, cell_id, ssb, stream, symbol):
+    """Bins 56 and 57 of the symbol at opposite rails, with half-rail neighbors to keep the steps beside them small."""
+    pilots = pilot_table(cell_id, ssb)[symbol]
+    n = [k for k, _, _, _ in pilots].index(56)
+    z = -RAIL * pilots[n][1]
+    for m, value in ((n - 1, z // 2), (n, z), (n + 1, -z), (n + 2, -z // 2)):
+        if m >= 0:
+            bins[symbol][bank_word(pilots[m][0])][stream] = pilot_bin(pilots[m], value, value)
+
+
+def error_terms(bins, cell_id, ssb, stream):
+    terms = []
+    for symbol, pilots in enumerate(pilot_table(cell_id, ssb)):
+        previous = None
+        for k, xi, xq, is_dmrs in pilots:
+            zi, zq = stripped(*bins[symbol][bank_word(k)][stream], xi, xq, is_dmrs)
+            if previous is not None:
+                terms.append(((zi - previous[0]) ** 2 + (zq - previous[1]) ** 2) >> 8)
+            previous = (zi, zq)
+    return terms
+
+
+def error_readout(terms, flag_bits):
+    """The error ring's readout when its flag is set from the carry bits in flag_bits (bit 0 is sum bit 24)."""
+    low = 0
+    flag = False
+    for term in terms:
+        total = low + term
+        flag = flag or ((total >> 24) & flag_bits) != 0
+        low = total & 0xffffff
+    return 0xffffff if flag else low
+
+
+def check_rails(bins, cell_id, ssb, stream):
+    terms = error_terms(bins, cell_id, ssb, stream)
+    if sum(terms) < 2 ** 24 or error_readout(terms, 0b111) != 0xffffff or error_readout(terms, 0b001) == 0xffffff:
+        sys.exit("rail stream %d: the error sum does not overflow through bits 26:25 alone" % stream)
 
 
 def bank_lines(bins):
@@ -259,10 +322,20 @@ def main():
     posts = []
     seq = rng.randrange(16)
     cell_ids = [0, 1007] + [rng.randrange(1008) for _ in range(len(plan) - 2)]
-    for (kind, delay, gap), cell_id in zip(plan, cell_ids):
+
+    # The rail burst goes last, so the bursts before it keep their stimulus and no later post
+    # overwrites its entries.
+    plan.append((GOOD, 5, 1000))
+    cell_ids.append(RAIL_CELL)
+
+    for n, ((kind, delay, gap), cell_id) in enumerate(zip(plan, cell_ids)):
+        rails = RAIL_STREAMS if n == len(plan) - 1 else ()
         ssb = rng.randrange(8)
         ant_sel = rng.randrange(4)
-        bins = random_bins(rng, cell_id, ssb)
+        bins = random_bins(rng, cell_id, ssb, [stream for stream, _ in rails])
+        for stream, symbol in rails:
+            drive_rails(bins, cell_id, ssb, stream, symbol)
+            check_rails(bins, cell_id, ssb, stream)
         if kind == GOOD:
             sums = burst_sums(bins, cell_id, ssb)
             check_with_model(bins, sums, cell_id, ssb, ant_sel)
