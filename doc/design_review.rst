@@ -254,18 +254,19 @@ release 1.1 run has measured them after routing and sign-off. L4 is open.
        at 341.9 ps, so P11 would sign off near 372 ps against the 350 ps
        limit. The tree has 19,250 sinks against 18,339 in 1.0.
      - serious
-     - Fixed in ``4777215``, to be confirmed by the release 1.1 run. The
+     - Fixed in ``f16c2a8``, to be confirmed by a routed run. The
        correlator's larger tree took one more H-tree level and the tree
-       builder padded the other branches to it (16 ps on the mean), the
-       oscillator's leaf hung on a tap 147 um away through a repeater that
-       stood beside the tap, and the trunk from the north pin ran 183 um to
-       the tree's first buffer at the core's centre (112 ps). The clk_core
-       and rst_core_n pins moved to the east edge at mid-height, 92 um from
-       that buffer, and ``flow/cts.tcl`` removes repeaters that stand beside
-       their driver and moves each leaf more than 50 um from its tap to a
-       nearer tap of the same depth. On P11's placement the clock tree
-       stage's estimate fell from 388.5 to 352.5 ps (1.0: 359.2 ps at the
-       same stage). See ``runs/p11_clock_trials.rst``.
+       builder padded the other branches to it (16 ps on the mean), and the
+       oscillator's leaf hung 147 um from its tap through a repeater that
+       stood beside the tap. ``flow/cts.tcl`` now removes such repeaters,
+       moves far leaves to nearer taps of the same depth or, with no near
+       tap, to the tree's point whose predicted arrival is nearest the
+       tree's mean, gives each further leaf group a copy of its tap in place
+       of an added level, and removes the level that only paired the clock
+       gates. On P11's placement the clock tree stage's estimate fell from
+       388.5 to 354.1 ps (1.0: 359.2 ps at the same stage). The pin stays
+       on the north edge, as the plan places it. See
+       ``runs/p11_clock_trials.rst``.
      - ``make tree-bus-report`` and the clock tree report in ``make
        signoff``.
 

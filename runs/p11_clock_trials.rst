@@ -45,7 +45,12 @@ P11's flow, rerun                 346.0     388.5      62.3        +38.5 ps
 sink clusters of 34, not 30       358.2     406.1      70.3        +22.0 ps
 far leaves moved to nearer taps   346.3     377.0      51.0        +33.2 ps
 as above, clk_core on the east    322.8     352.5      46.4        +11.2 ps
-edge at mid-height
+edge at mid-height (not kept)
+far leaves, copies of the tap     336.9     370.0      60.2        +8.6 ps
+in place of group buffers
+as above, gate level removed      323.9     365.2      71.2        +8.4 ps
+as above, far leaves fed from     324.7     354.1      60.2        +2.9 ps
+the point nearest the tree mean
 ================================  ========  =========  ==========  ==================
 
 - Clusters of 34 registers took the correlator's H-tree back to four levels,
@@ -58,18 +63,36 @@ edge at mid-height
   nearest tap of the same tree at the same depth, when that tap is at least
   20 um nearer. One repeater was removed and 13 leaves moved (six in the
   correlator's tree, seven in the free clk_core registers' tree).
-- The clk_core pin on the east edge at the core's mid-height (140.880 um,
-  M6) lies 92 um from the tree's first buffer. For the trial the pins were
-  moved in P11's placed database. The trunk's share fell by 24 ps and every
-  register with it.
+- The clk_core pin on the east edge at the core's mid-height lies 92 um
+  from the tree's first buffer, and it took 24 ps off every register. It
+  was not kept: the plan puts clk_core on the north edge near the middle,
+  beside the front-end PLL that drives it, and a pin on the east edge would
+  only move the trunk into the chip's own clock route.
+- Copies of the tap: the group buffer that ``flow/cts.tcl`` added above
+  every group of leaf buffers is gone. The first group stays on the tap,
+  and each further group gets a copy of the tap fed from the tap's own
+  input, so no level is added. 98 copies replaced 182 group buffers.
+- Gate level: under the core clock's root the tree builder paired the four
+  clock gates with one more level of buffers and then padded each gate's
+  branch with delay buffers anyway. Both buffers of that level are
+  removed, and the root drives the gates and the padding chains. The
+  correlator tree's mean arrival fell by 23 ps.
+- The channelizer's oscillator leaf has no tap near it at any depth. A
+  leaf still more than 100 um from its tap is now fed from the point of its
+  tree, at any depth, whose predicted arrival (the point's arrival plus
+  29 ps and 0.5 ps/um, from the two segments measured on this leaf) comes
+  nearest the tree's mean. The oscillator leaf moved to the channel tree's
+  first level and a free-register leaf to its second.
 
-The last trial's latest register is still the oscillator's
-``sine_negative_reg``, 37 ps after the channelizer tree's mean, since no
-tap of that tree lies near it. The lower setup figure after the repair is
-a pin register of the result SRAM, whose input carries a hold buffer (HB4,
-130 ps) and which is clocked 43 ps before the correlator register that
-launches the path. The global route stage repairs setup to +20 ps.
+The last trial's latest register is ``u_wu_port.skid_data[34]_reg`` in the
+north-east corner, and every gated tree's latest register lies within
+24 ps of it. The lower setup figure after the repair is the path from the
+loop unit's state into a pin register of the result SRAM, which is
+clocked 67 ps after it and carries a hold buffer on its input. The global
+route stage repairs setup to +20 ps, as it did for the same path in run
+P10b.
 
-Both kept changes landed together in ``4777215``, and the release 1.1 run
-started from that commit with an empty build folder. The placed database
-of that run differs from P11's, because the pins moved before placement.
+The first form, with the east-edge pin, landed in ``4777215`` and was taken
+back in ``f16c2a8``, which keeps the pins of 1.0 and carries the last trial's
+clock tree stage. Run P12 builds that commit from P11's placed database,
+which the unchanged pins leave valid.
