@@ -182,9 +182,9 @@ estimate.
      - 117,972
      - 18,039
    * - `p11_clock_trials <p11_clock_trials.rst>`_
-     - ``98b9266`` to ``4777215`` on P11's placed database
-     - clock tree stage only, four trials
-     - +38.5 to +11.2 (clock tree stage)
+     - ``98b9266`` to ``f16c2a8`` on P11's placed database
+     - clock tree stage only, seven trials
+     - +38.5 to +2.9 (clock tree stage)
      - not read
      - +9.80 ps at the clock tree stage
      - not run
