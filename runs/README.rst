@@ -191,6 +191,16 @@ estimate.
      - not run
      - not read
      - not read
+   * - `p12_route <p12_route.rst>`_
+     - ``f16c2a8``
+     - global route; detailed route running
+     - +19.7 (global route, -28.4 before its repair)
+     - 0
+     - +8.78 ps at global route
+     - 0
+     - not run
+     - not read
+     - 33,957 (design area, macros included)
 
 Stage time and memory
 =====================

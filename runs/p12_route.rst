@@ -1,0 +1,48 @@
+============================
+P12: release 1.1 clock trees
+============================
+
+Run P12 builds ``f16c2a8`` (the clock tree stage of ``runs/p11_clock_trials.rst``
+with 1.0's pins) with ``make signoff`` on 4 threads, detailed routing on 8.
+Its build folder started from P11's results, and the stage hashes rebuilt
+synthesis, the floorplan and placement: synthesis wrote a different netlist
+file, since its source line attributes moved, but placement came out byte
+for byte as P11's (``3_place.odb`` with the same SHA-256). The clock tree
+stage then matched the last P11 trial exactly (two gate-level buffers
+removed, 13 leaves moved, two far leaves fed from earlier points, 97 leaf
+group copies, setup +2.91 ps and hold +9.83 ps after its repair).
+
+Global route
+============
+
+Figures at global route by the flow's estimate (``estimate_parasitics
+-global_routing``), clock trees and antenna bus by ``scripts/clock_tree_report.tcl``
+and ``scripts/tree_bus_report.tcl`` on that estimate, one corner per
+session:
+
+=======================================  ====================  ====================  ====================
+Figure                                   release 1.0           P11                   P12
+=======================================  ====================  ====================  ====================
+setup before the stage's repair          -38.7 ps              -10.1 ps              -28.4 ps
+setup after the repair, func SS          no repair             +19.2 ps              +19.7 ps
+hold after the repair                    +10.0 ps              +9.87 ps              +8.78 ps
+overflow                                 0                     0                     0
+wirelength                               1,050,605 um          1,039,624 um          1,039,000 um
+clk_core SS max / mean / skew            367.1 ps              397.4 / 355.0 / 64.0  366.0 / 333.5 / 66.1
+clk_core TT max                          not read              320.7 ps              303.2 ps
+clk_core FF max                          not read              281.3 ps              273.4 ps
+clk_dl SS max / skew                     not read              248.3 / 20.1 ps       257.5 / 20.4 ps
+rank 1 to rank 2 hold at FF              +5.6 ps (signed off)  +83.1 ps              +80.1 ps
+=======================================  ====================  ====================  ====================
+
+The setup repair at global route took 80 endpoints from -28.4 to +20.4 ps
+with 44 buffers, 82 resized cells and two clones; the worst before it was
+the loop unit's state into the result SRAM's pin registers, which the new
+tree clocks later at the loop unit than at those registers. Hold repair
+then added 751 buffers.
+
+clk_core's insertion at SS reads 366.0 ps, within 1 ps of release 1.0's
+367.1 ps at the same stage, which signed off at 341.9 ps. Release 1.0's
+pre-ECO routed database with the flow's own extraction read 341.3 ps, so
+the flow's routed figure is a fair guide to sign-off's. The latest register
+is ``u_wu_port.skid_data[34]_reg`` in the north-east corner.
