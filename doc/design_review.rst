@@ -254,7 +254,9 @@ release 1.1 run has measured them after routing and sign-off. L4 is open.
        at 341.9 ps, so P11 would sign off near 372 ps against the 350 ps
        limit. The tree has 19,250 sinks against 18,339 in 1.0.
      - serious
-     - Fixed in ``f16c2a8``, to be confirmed by a routed run. The
+     - Fixed in ``f16c2a8``; run P12's routed database reads 337.7 ps at
+       SS by the flow's extraction (1.0 by the same method: 341.3 ps),
+       and the release run is still to sign it off. The
        correlator's larger tree took one more H-tree level and the tree
        builder padded the other branches to it (16 ps on the mean), and the
        oscillator's leaf hung 147 um from its tap through a repeater that

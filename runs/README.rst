@@ -193,14 +193,14 @@ estimate.
      - not read
    * - `p12_route <p12_route.rst>`_
      - ``f16c2a8``
-     - global route; detailed route running
-     - +19.7 (global route, -28.4 before its repair)
+     - detailed route and final database; stopped in the ECO stage
+     - +29.8 (routed, flow's extraction); +19.7 at global route
      - 0
-     - +8.78 ps at global route
+     - -3.54 ps routed, before the ECO; +8.78 ps at global route
      - 0
-     - not run
+     - 0 router violations; sign-off not run
      - not read
-     - 33,957 (design area, macros included)
+     - 33,957 (design area at global route, macros included)
 
 Stage time and memory
 =====================

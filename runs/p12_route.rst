@@ -46,3 +46,33 @@ clk_core's insertion at SS reads 366.0 ps, within 1 ps of release 1.0's
 pre-ECO routed database with the flow's own extraction read 341.3 ps, so
 the flow's routed figure is a fair guide to sign-off's. The latest register
 is ``u_wu_port.skid_data[34]_reg`` in the north-east corner.
+
+Detailed route
+==============
+
+Detailed routing ended with 0 violations after 68.9 minutes at a peak of
+23.6 GB (1.0: 70.3 minutes, 23.4 GB), with 829,947 um of wire. The final
+database's own report (``flow/final.tcl``, OpenRCX extraction, both corners
+loaded) read setup +29.80 ps and hold -3.54 ps, which the ECO stage exists
+to repair.
+
+Clock trees on the routed database, from ``scripts/clock_tree_report.tcl``
+with the final database's SPEF, one corner per session:
+
+==========  ===========================  ===========================  ===========================
+Tree        SS mean / max / skew (ps)    TT mean / max / skew (ps)    FF mean / max / skew (ps)
+==========  ===========================  ===========================  ===========================
+clk_core    300.0 / 337.7 / 64.8         240.3 / 280.0 / 63.7         210.2 / 252.8 / 65.4
+clk_fb      181.0 / 193.3 / 28.9         147.3 / 158.7 / 26.9         130.5 / 141.9 / 26.7
+clk_dl      232.0 / 242.3 / 23.4         196.0 / 206.2 / 22.6         178.5 / 189.1 / 23.0
+clk_ring    115.5 / 118.2 / 6.5          89.8 / 92.4 / 5.7            76.8 / 79.5 / 5.4
+==========  ===========================  ===========================  ===========================
+
+By the same method release 1.0's routed database before its ECO read
+clk_core at 341.3 ps max at SS (signed off: 341.9 ps). P12's clk_core is
+3.6 ps under that and 12.3 ps under the limit. Its latest register is
+``u_wu_port.wu_data[15]_reg``, in the north-east corner beside the wu pins.
+
+The run's ECO stage started after detailed route and was stopped during its
+sign-off parasitics step, so there is no ECO, no sign-off run and no
+hand-off from P12. These figures are the flow's, not sign-off's.
