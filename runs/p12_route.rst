@@ -73,6 +73,20 @@ clk_core at 341.3 ps max at SS (signed off: 341.9 ps). P12's clk_core is
 3.6 ps under that and 12.3 ps under the limit. Its latest register is
 ``u_wu_port.wu_data[15]_reg``, in the north-east corner beside the wu pins.
 
+The antenna bus on the same routed database, from ``scripts/tree_bus_report.tcl``
+(``tree_bus_report: PASS``), setup and hold per hop in ps:
+
+=====================  ================  ================  ================
+Hop                    SS                TT                FF
+=====================  ================  ================  ================
+dl_in_data to rank 1   +974.1 / +863.1   +997.0 / +861.1   +1007.5 / +860.8
+rank 1 to rank 2       +1579.3 / +132.5  +1657.2 / +88.7   +1705.0 / +61.4
+rank 2 to dl_out_data  +939.3 / +986.8   +977.3 / +956.9   +998.5 / +939.0
+=====================  ================  ================  ================
+
+The rank-to-rank hold at FF is +61.4 ps, against +5.6 ps signed off in
+release 1.0, since the hop now crosses the die between the two bands.
+
 The run's ECO stage started after detailed route and was stopped during its
 sign-off parasitics step, so there is no ECO, no sign-off run and no
 hand-off from P12. These figures are the flow's, not sign-off's.
