@@ -211,7 +211,9 @@ release 1.1 run has measured them after routing and sign-off. L4 is open.
        held while the tree is built, so that one tree reaches both bands.
        Open until the release run: in run P11 at global route, by the
        flow's estimate, the rank-to-rank hop holds by +83.1 ps at FF and
-       clk_dl reaches the two ranks within 1.8 ps of each other at SS.
+       clk_dl reaches the two ranks within 1.8 ps of each other at SS. On
+       run P12's routed database, by the flow's extraction, it holds by
+       +61.4 ps at FF and clk_dl has 23.4 ps of skew at SS.
      - The band check in CI (``make check-floorplan``), seen to fail on
        ``rank_band_moved`` and on release 1.0's database. ``make
        tree-bus-report`` gives the hops per corner.
