@@ -186,7 +186,8 @@ Layout findings
 
 Cases found in the routed databases and the release 1.1 trials. L2 is fixed.
 L1 and L3 have their fixes in the flow and the RTL and stay open until the
-release 1.1 run has measured them after routing and sign-off. L4 is open.
+release 1.1 run has measured them after routing and sign-off. L4 has its
+fix in the flow and stays open on the same terms.
 
 .. list-table::
    :header-rows: 1
