@@ -185,9 +185,10 @@ Layout findings
 ===============
 
 Cases found in the routed databases and the release 1.1 trials. L2 is fixed.
-L1 and L3 have their fixes in the flow and the RTL and stay open until the
-release 1.1 run has measured them after routing and sign-off. L4 has its
-fix in the flow and stays open on the same terms.
+L1, L3 and L4 have their fixes in the flow and the RTL, and run P13's
+sign-off measured each of them met (``runs/p13_release_run.rst``). P13 was
+a release run of ``032fde3`` that failed only on sign-off's record check,
+so the three stay open until a release run signs them off.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,11 @@ fix in the flow and stays open on the same terms.
        flow's estimate, the rank-to-rank hop holds by +83.1 ps at FF and
        clk_dl reaches the two ranks within 1.8 ps of each other at SS. On
        run P12's routed database, by the flow's extraction, it holds by
-       +61.4 ps at FF and clk_dl has 23.4 ps of skew at SS.
+       +61.4 ps at FF and clk_dl has 23.4 ps of skew at SS. On run P13's
+       database with sign-off's parasitics it holds by +61.8 ps at FF
+       (+132.9 at SS, +89.0 at TT), clk_dl reads 242.6 ps max and 23.0 ps
+       of skew at SS with the two ranks' means 6.7 ps apart, and every hop
+       is inside the neighbours' budgets.
      - The band check in CI (``make check-floorplan``), seen to fail on
        ``rank_band_moved`` and on release 1.0's database. ``make
        tree-bus-report`` gives the hops per corner.
@@ -246,9 +251,13 @@ fix in the flow and stays open on the same terms.
        readout (J7), setup is repaired to 40 ps after the tree and to 20 ps
        at global route, and the ECO repairs to 20 ps whenever routed setup
        is under 10 ps (J2). Run P11 reached global route at +19.2 ps
-       against -38.7 ps in 1.0.
-     - Run P11 (``runs/p10_p11_global_route.rst``). The release 1.1 run's
-       ECO log and sign-off slack.
+       against -38.7 ps in 1.0. Run P13 reached +19.7 ps there and +29.8 ps
+       on the routed database, and sign-off measured +29.6 ps at func SS,
+       on the channelizer's mixer into the decimator: the lane no longer
+       holds the worst path, and the ECO repaired only hold.
+     - Run P11 (``runs/p10_p11_global_route.rst``). Run P13's ECO log and
+       sign-off slack (``runs/p13_release_run.rst``); the release 1.1
+       run's, still to be made.
    * - L4
      - clk_core's latest register arrives 397.4 ps after the clock pin at SS
        in run P11 at global route (the flow's estimate, 64.0 ps of skew),
@@ -259,7 +268,9 @@ fix in the flow and stays open on the same terms.
      - serious
      - Fixed in ``f16c2a8``; run P12's routed database reads 337.7 ps at
        SS by the flow's extraction (1.0 by the same method: 341.3 ps),
-       and the release run is still to sign it off. The
+       and run P13's sign-off database reads 337.6 ps max and 64.4 ps
+       of skew at SS (279.9 and 63.3 at TT, 252.7 and 65.0 at FF); the
+       release run is still to sign it off. The
        correlator's larger tree took one more H-tree level and the tree
        builder padded the other branches to it (16 ps on the mean), and the
        oscillator's leaf hung 147 um from its tap through a repeater that
@@ -316,8 +327,12 @@ written, each time by reading it against the requirements and the plan.
      - ``flow/eco.tcl`` repairs whenever routed setup is under the 10 ps
        aim, hold fails or the shift pass asks for delay cells, and repairs
        setup to 20 ps, the aim plus the reroute cost measured in 1.0.
-     - The 1.1 release run's ECO log and sign-off slack, which also give
-       the reroute cost again.
+     - Run P13's ECO log and sign-off slack (``runs/p13_release_run.rst``):
+       routed +29.8 ps, hold -3.5 ps, so the stage repaired hold only, and
+       sign-off read +29.6 ps (reroute cost at most 0.2 ps). P13 did not
+       exercise the branch that this row is about, routed setup positive
+       but under 10 ps, and no test drives ``flow/eco.tcl`` into it; that
+       branch is checked by reading the script only, and is listed open.
    * - J3
      - Each added lane stage moves the terms one cycle later. With two
        added stages and ``TERM_STAGE`` left at 6, every sum posts to the

@@ -7,12 +7,15 @@ beamformer sits north of it and the DPD south. These notes give what the
 chip level must provide to place, clock, power, time and test the block, and
 what the block assumes of it.
 
-Every figure below was measured on the signed-off database of release 1.0:
-the final database of the ECO stage that ``make signoff`` built from a clean
-checkout of ``b9489d5``, with sign-off's parasitics of that run. The pin map
-is the exception: it is main's, which the floorplan places from rules, and it
-differs from release 1.0's as the Pins section lists. The chains follow
-placement, so they are the release database's and no other's. ``make integration-figures`` prints the tree, antenna
+Every figure below was measured on the final database of run P13: the ECO
+stage's result that ``make signoff`` built from a clean checkout of
+``032fde3`` (release 1.1's design), with sign-off's parasitics of that run.
+P13 passed every check but sign-off's record check, so release 1.1 is not
+signed off yet and its release run will give these tables again. Where a
+figure of release 1.0 (``b9489d5``), the signed-off release, is given beside
+it, it is named so. The chains follow placement, so they are P13's
+database's and no other's.
+``make integration-figures`` prints the tree, antenna
 bus, pin, drop and chain figures again from the database in
 ``$(SIGNOFF_DIR)`` and the sign-off output in ``$(SIGNOFF_OUT)`` (by default
 ``build/ssbm/eco`` and ``build/signoff/ssbm``). ``make signoff`` runs it after
@@ -240,20 +243,22 @@ each other. Each drives its own tree, built to an insertion delay of at most
 neighbours' trees are matched to. Insertion delay is taken at each register
 clock pin midway between early and late arrival, from the clock pin with its
 driving cell, and is judged on the latest register. SRAM clock pins are left
-out. Release run, in ps:
+out. Run P13, in ps, from ``make tree-bus-report``:
 
 ==========  =======  =====================  =====================  =====================
 Tree        Sinks    SS mean, max, skew     TT mean, max, skew     FF mean, max, skew
 ==========  =======  =====================  =====================  =====================
-clk_core    18,339   308.2, 341.9, 47.4     246.4, 277.9, 44.3     214.9, 246.5, 44.0
-clk_fb      1,066    197.1, 208.0, 25.5     158.5, 168.8, 23.2     139.0, 149.3, 22.3
-clk_dl      1,024    244.6, 261.1, 30.5     198.4, 214.0, 27.2     175.2, 189.9, 25.3
-clk_ring    432      134.9, 140.5, 10.3     105.6, 110.3, 8.7      90.8, 95.2, 8.0
+clk_core    19,250   300.2, 337.6, 64.4     240.5, 279.9, 63.3     210.4, 252.7, 65.0
+clk_fb      1,066    181.5, 193.7, 28.9     147.8, 159.1, 26.9     130.9, 142.3, 26.8
+clk_dl      1,024    232.5, 242.6, 23.0     196.5, 206.5, 22.2     178.9, 189.4, 22.5
+clk_ring    432      115.6, 118.3, 6.5      89.9, 92.5, 5.7        76.8, 79.5, 5.5
 ==========  =======  =====================  =====================  =====================
 
 Every tree is inside 350 ps and 80 ps at every corner. clk_core has the least
-margin, 8.1 ps on its latest register at SS. The mean arrival is below 350 ps
-on every tree, by 42 ps on clk_core and 105 ps on clk_dl at SS. Since the port
+margin, 12.4 ps on its latest register at SS (``u_wu_port.wu_data[15]_reg``,
+beside the wu pins; release 1.0: 8.1 ps), and the most skew, 64.4 ps at SS
+(release 1.0: 47.4 ps). The mean arrival is below 350 ps on every tree, by
+50 ps on clk_core and 118 ps on clk_dl at SS. Since the port
 budgets count from this block's mean arrival, a neighbour whose registers see
 the clock 350 ps after the chip's clock point sees it that much later than
 this block does. The chip level either delays this block's clock pin by the
@@ -273,16 +278,23 @@ exactly two clk_dl cycles after it enters. No stage can be added, because the
 neighbours fix the latency. The neighbours' budgets are 0.9 ns outside the
 block on each side, as both the minimum and the maximum delay.
 
-Release run, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
+Rank 1 stands in a band along the north edge, each register with its port
+buffer under its own ``dl_in_data`` pin, and rank 2 in a band along the
+south edge over its ``dl_out_data`` pin (``flow/rank_bands.tcl``). The
+rank-to-rank hop is the long one, across the die over the symbol bank; the
+port hops are a few microns. One clk_dl tree reaches both bands from one
+trunk.
+
+Run P13, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
 
 =========================  =================  =================  =================
 Hop                        SS setup, hold     TT setup, hold     FF setup, hold
 =========================  =================  =================  =================
-``dl_in_data`` to rank 1   +717.9, +905.4     +784.5, +900.7     +816.8, +894.4
-rank 1 to rank 2           +1707.9, +33.9     +1773.5, +15.5     +1812.1, +5.6
-rank 2 to ``dl_out_data``  +738.7, +986.9     +830.0, +956.9     +884.7, +938.6
-clk_dl mean at rank 1      244.7              198.5              175.4
-clk_dl mean at rank 2      244.4              198.3              175.1
+``dl_in_data`` to rank 1   +974.3, +862.8     +997.1, +860.9     +1007.7, +860.6
+rank 1 to rank 2           +1578.8, +132.9    +1656.7, +89.0     +1704.5, +61.8
+rank 2 to ``dl_out_data``  +939.5, +986.6     +977.5, +956.7     +998.7, +938.8
+clk_dl mean at rank 1      229.2              193.4              175.9
+clk_dl mean at rank 2      235.9              199.6              182.0
 =========================  =================  =================  =================
 
 The port hops rest on the clk_dl skew between the neighbours' registers and
@@ -295,37 +307,20 @@ allow this skew:
 ==========================  ======================  ======================  ======================
 Neighbour                   SS                      TT                      FF
 ==========================  ======================  ======================  ======================
-beamformer (``dl_in``)      -905.4 to +717.9        -900.7 to +784.5        -894.4 to +816.8
-DPD (``dl_out``)            -738.7 to +986.9        -830.0 to +956.9        -884.7 to +938.6
+beamformer (``dl_in``)      -862.8 to +974.3        -860.9 to +997.1        -860.6 to +1007.7
+DPD (``dl_out``)            -939.5 to +986.6        -977.5 to +956.7        -998.7 to +938.8
 ==========================  ======================  ======================  ======================
 
 The fast-corner hold therefore allows the beamformer's clk_dl to arrive up to
-894 ps before this block's, and the DPD's up to 939 ps after it. The
+861 ps before this block's, and the DPD's up to 939 ps after it. The
 difference between neighbours' trees matched to 350 ps and this block's clk_dl
-(105 ps at SS) fits well inside every window.
+(118 ps at SS) fits well inside every window.
 
-The plan places rank 1 along the north edge. In release 1.0, 510 of its 512
-registers stand along the south edge beside rank 2. The run across the block
-is then inside the input hop (about 270 ps of buffers and wire at SS), and
-the rank-to-rank hop is a few microns long, with +5.6 ps of hold at FF that
-rests on the skew inside this block's clk_dl tree. The port budgets are
-unaffected.
-
-On main, ``flow/rank_bands.tcl`` places each rank register with its port
-buffer under its own pin, rank 1 in the north band and rank 2 in the south
-band, and holds them there through every stage. The rank-to-rank hop is then
-the long one. Run P11 at global route, by the flow's estimate, gives:
-
-=========================  =================  =================  =================
-Hop                        SS setup, hold     TT setup, hold     FF setup, hold
-=========================  =================  =================  =================
-``dl_in_data`` to rank 1   +977.3, +863.4     +1000.2, +861.5    +1011.4, +860.4
-rank 1 to rank 2           +1585.1, +174.3    +1672.1, +119.8    +1724.2, +83.1
-rank 2 to ``dl_out_data``  +932.9, +987.9     +973.5, +956.9     +996.5, +938.3
-=========================  =================  =================  =================
-
-These figures are estimates before detailed routing. The release 1.1 run
-will replace the tables of this section.
+In release 1.0, 510 of rank 1's 512 registers stood along the south edge
+beside rank 2. The run across the block was then inside the input hop, and
+the rank-to-rank hop was a few microns long, with +5.6 ps of hold at FF
+(hops at SS: +717.8/+905.4, +1707.9/+33.9, +738.7/+986.9 ps). The port
+budgets are the same in both releases.
 
 Port budgets
 ============
@@ -376,8 +371,9 @@ supply at the points       ideal
 =========================  ===========================================================
 
 ``scripts/bump_sources.tcl`` writes these points into the ``[power]`` table
-of the sign-off configuration. With them, sign-off's ir check of the release
-run gives 2.337% on VDD and 2.336% on VSS, against 2.5%, with the grid's stacks at
+of the sign-off configuration. With them, sign-off's ir check of run P13
+gives 2.323% on VDD and 2.338% on VSS (release 1.0: 2.337% and 2.336%),
+against 2.5%, with the grid's stacks at
 the sample FIFO macros and the weight SRAM (run P8, before them, gave 3.68%
 and 4.67%). The chip's bumps and grid must feed the block at these points or
 better. ``make integration-figures`` prints the figure of the run it reads
@@ -388,28 +384,31 @@ Test
 
 The 16 scan chains run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``scan_clk``, 10 ns (100 MHz), in shift mode only. They are stitched by
-location at placement, and the shift simulation of the final netlist of the
-release run found all of them intact:
+location at placement, and the shift simulation of the final netlist of
+run P13 found all of them intact:
 
 =========  ================================  ===========  =====================================
 Chain      Tree                              Scan flops   Lockup latch
 =========  ================================  ===========  =====================================
 0          clk_fb                            1,045        none
-1 to 14    clk_core                          1,307 or     none
-                                             1,308 each
+1 to 14    clk_core                          1,372 or     none
+                                             1,373 each
 15         clk_dl, then clk_ring             1,444        ``scan_chain15_lockup1`` (DLLx1) at
                                                           the passage, clocked by clk_dl
 =========  ================================  ===========  =====================================
 
-The chains hold 20,797 scan flops. A lockup latch holds the bit for half a
-cycle and adds no shift. Every scan flop inverts, so the output of chains 0,
-2, 6, 9 and 13, whose lengths are odd, is inverted. In shift the one passage between trees holds by +5,071 ps at FF,
-and sign-off's shift hold over the block is +2.1 ps at FF (release run).
+The chains hold 21,708 scan flops (release 1.0: 20,797). A lockup latch
+holds the bit for half a cycle and adds no shift. Every scan flop inverts,
+so the output of every chain of odd length is inverted: chains 0, 1, 2, 4 to
+7, 9 to 11, 13 and 14. Chain 15 passes from clk_dl to clk_ring at position
+1,026. In shift that one passage between trees holds by +5,015 ps at FF
+(+4,994 at SS, +5,007 at TT), and sign-off's shift hold over the block is
++4.8 ps at FF (run P13).
 
 The tester changes ``scan_in`` between 1 and 3 ns after the ``scan_clk`` edge
 and samples ``scan_out`` 3 ns before the next edge, both counted from the
-mean ``scan_clk`` arrival at the registers (416.9 ps at SS, 330.7 ps at TT
-and 285.7 ps at FF in the release run).
+mean ``scan_clk`` arrival at the registers (417.9 ps at SS, 334.4 ps at TT
+and 291.6 ps at FF in run P13).
 
 Test-mode pin rules:
 
