@@ -100,6 +100,19 @@ check-rank-bands-bad: | $(LOGS)
 	grep -q "MISS rank bands: 1 of 512 rank 2 port buffers outside the south band" $(LOGS)/check_rank_bands_bad.log
 	test `grep -c "^MISS rank bands" $(LOGS)/check_rank_bands_bad.log` -eq 2
 
+# The ECO stage's repair decision on written cases, and a bad copy of it (the rule before
+# release 1.1, which kept a routed block with positive setup under the aim) that must fail.
+eco-decision: | $(LOGS)
+	$(OPENROAD) tests/eco_decision/run.tcl > $(LOGS)/eco_decision.log 2>&1 || \
+	  (grep -E "^(MISS|ECO DECISION)" $(LOGS)/eco_decision.log; exit 1)
+	grep "^ECO DECISION PASS" $(LOGS)/eco_decision.log
+
+eco-decision-bad: | $(LOGS)
+	@if DECISION=tests/cases/eco_kept_positive/eco_decision.tcl $(OPENROAD) tests/eco_decision/run.tcl \
+	  > $(LOGS)/eco_decision_bad.log 2>&1; then echo "eco decision test passed on tests/cases/eco_kept_positive"; exit 1; fi
+	grep -E "^(MISS|ECO DECISION)" $(LOGS)/eco_decision_bad.log
+	grep -q "^MISS line .*setup positive but under the aim" $(LOGS)/eco_decision_bad.log
+
 # The correlator's own bench at every lane count. It is the only bench that saturates the power
 # and error sums, which the top-level cases never bring near 2^24.
 corr-bench: | $(LOGS)
@@ -159,6 +172,8 @@ ci:
 	$(MAKE) corr-bench || failed="$$failed corr_bench"; \
 	$(MAKE) corr-bench-bad || failed="$$failed corr_bench_bad"; \
 	$(MAKE) corr-bench-sat-bad || failed="$$failed corr_bench_sat_bad"; \
+	$(MAKE) eco-decision || failed="$$failed eco_decision"; \
+	$(MAKE) eco-decision-bad || failed="$$failed eco_decision_bad"; \
 	$(MAKE) ci-flow || failed="$$failed flow"; \
 	if [ -f $(BUILD)/3_place.odb ]; then \
 	  signoff run signoff/ssbm.toml --early $(BUILD)/3_place.odb || failed="$$failed early"; \

@@ -331,8 +331,11 @@ written, each time by reading it against the requirements and the plan.
        routed +29.8 ps, hold -3.5 ps, so the stage repaired hold only, and
        sign-off read +29.6 ps (reroute cost at most 0.2 ps). P13 did not
        exercise the branch that this row is about, routed setup positive
-       but under 10 ps, and no test drives ``flow/eco.tcl`` into it; that
-       branch is checked by reading the script only, and is listed open.
+       but under 10 ps. The stage's decision is now ``flow/eco_decision.tcl``,
+       which ``make eco-decision`` in CI runs on written cases
+       (``tests/cases/eco_decision``), seen to fail on the rule before 1.1
+       (``eco_kept_positive``). The repair that follows that decision has
+       not run on a routed block with such a figure.
    * - J3
      - Each added lane stage moves the terms one cycle later. With two
        added stages and ``TERM_STAGE`` left at 6, every sum posts to the

@@ -43,12 +43,13 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_b
 
 # Sign-off must see at least 10 ps of setup slack, so the block is repaired whenever
 # routed setup is below that, even where nothing violates yet. Delay cells that
-# flow/eco_shift.tcl asked for also call for the repair.
+# flow/eco_shift.tcl asked for also call for the repair (flow/eco_decision.tcl).
+source flow/eco_decision.tcl
 set setup_aim 10.0
 set channel [open $eco_dir/shift_hold.txt]
 set shift_cells [string length [string trim [read $channel]]]
 close $channel
-if {$setup_before >= $setup_aim && $hold_before >= 0 && !$shift_cells} {
+if {![eco_needs_repair $setup_before $hold_before $shift_cells $setup_aim]} {
   puts [format "setup at or above %.1f ps and no hold miss, the routed database is kept as it is" $setup_aim]
   file copy -force $build_dir/6_final.odb $eco_dir/5_route.odb
   file delete $eco_dir/5_1_groute.odb
