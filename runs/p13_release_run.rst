@@ -36,8 +36,10 @@ for it.
 The make signoff's own sign-off run, which had the machine to itself for
 its first few minutes and then shared it with the ``--record`` run, took
 64 minutes. A ``--release`` run had been started beside it and was stopped
-after five minutes, once the record's state was read, since it would fail
-on the same check.
+after three minutes, since the record file held P9's figures and that run
+would fail on the same check; sign-off refuses ``--record`` together with
+``--release`` ("CI and releases compare figures with the record; write it
+in a run of your own").
 
 Placement came out byte for byte as run P12's (``3_place.odb`` with the same
 SHA-256), and the clock tree stage, global route and the final database gave
