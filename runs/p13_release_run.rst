@@ -172,6 +172,18 @@ rank): beamformer -862.8 to +974.3 ps at SS, -860.9 to +997.1 at TT, -860.6
 to +1007.7 at FF; DPD -939.5 to +986.6 at SS, -977.5 to +956.7 at TT,
 -998.7 to +938.8 at FF.
 
+Hand-off
+========
+
+``make handoff`` ran in the same checkout after ``make signoff`` and ended
+after 1,404 s with every view written from ``build/ssbm/eco``; its list of
+files names commit ``032fde3`` and the verdict ``SIGNOFF FAIL`` of that
+run. Each hand-off SDC, read in a fresh OpenSTA session with the hand-off
+netlist and SPEF, gives sign-off's worst setup and hold on internal paths
+to 0.5 ps or better (``handoff_sdc_check: PASS``); on port paths the two
+differ by 17 to 24 ps, as in release 1.0, since the hand-off SDC counts port
+delays from the mean register arrival. ``p13_handoff.txt`` holds excerpts.
+
 Stage time and memory
 =====================
 
