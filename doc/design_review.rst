@@ -184,11 +184,11 @@ Second review
 Layout findings
 ===============
 
-Cases found in the routed databases and the release 1.1 trials. L2 is fixed.
-L1, L3 and L4 have their fixes in the flow and the RTL, and run P13's
-sign-off measured each of them met (``runs/p13_release_run.rst``). P13 was
-a release run of ``032fde3`` that failed only on sign-off's record check,
-so the three stay open until a release run signs them off.
+Cases found in the routed databases and the release 1.1 trials. All four
+are fixed. L2 is checked in CI; L1, L3 and L4 are closed on release 1.1's
+release run of ``60effff`` (``runs/release_1.1.rst``), whose sign-off passed
+with the figures given in each row. Run P13 of ``032fde3`` measured the same
+figures first but failed sign-off's record check on a stale record.
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +211,13 @@ so the three stay open until a release run signs them off.
        buffer under its own pin in the rank's band and holds them from
        global placement on, without a region (row J1). The clk_dl mux is
        held while the tree is built, so that one tree reaches both bands.
-       Open until the release run: in run P11 at global route, by the
+       Closed on the release 1.1 run. In run P11 at global route, by the
        flow's estimate, the rank-to-rank hop holds by +83.1 ps at FF and
        clk_dl reaches the two ranks within 1.8 ps of each other at SS. On
        run P12's routed database, by the flow's extraction, it holds by
-       +61.4 ps at FF and clk_dl has 23.4 ps of skew at SS. On run P13's
-       database with sign-off's parasitics it holds by +61.8 ps at FF
+       +61.4 ps at FF and clk_dl has 23.4 ps of skew at SS. On the release
+       run's database with sign-off's parasitics (as on run P13's) it holds
+       by +61.8 ps at FF
        (+132.9 at SS, +89.0 at TT), clk_dl reads 242.6 ps max and 23.0 ps
        of skew at SS with the two ranks' means 6.7 ps apart, and every hop
        is inside the neighbours' budgets.
@@ -245,19 +246,20 @@ so the three stay open until a release run signs them off.
        ``s4_w_sum[18]``. In the release run the repair reached +10.3 ps
        and sign-off +0.35 ps, so the reroute cost that path at least 9.9 ps.
      - moderate
-     - Fixed at the cause, with the release run still to measure it. The
+     - Fixed at the cause and closed on the release 1.1 run. The
        lane's square trees and slope sums take two stages each (rows J3 to
        J6), multiplies are Booth mapped, the accumulators saturate at
        readout (J7), setup is repaired to 40 ps after the tree and to 20 ps
        at global route, and the ECO repairs to 20 ps whenever routed setup
        is under 10 ps (J2). Run P11 reached global route at +19.2 ps
-       against -38.7 ps in 1.0. Run P13 reached +19.7 ps there and +29.8 ps
-       on the routed database, and sign-off measured +29.6 ps at func SS,
+       against -38.7 ps in 1.0. The release run (as P13 before it) reached
+       +19.7 ps there and +29.8 ps on the routed database, and sign-off
+       measured +29.6 ps at func SS,
        on the channelizer's mixer into the decimator: the lane no longer
        holds the worst path, and the ECO repaired only hold.
-     - Run P11 (``runs/p10_p11_global_route.rst``). Run P13's ECO log and
-       sign-off slack (``runs/p13_release_run.rst``); the release 1.1
-       run's, still to be made.
+     - Run P11 (``runs/p10_p11_global_route.rst``). The release 1.1 run's
+       global route and ECO logs and its sign-off slack
+       (``runs/release_1.1.rst``).
    * - L4
      - clk_core's latest register arrives 397.4 ps after the clock pin at SS
        in run P11 at global route (the flow's estimate, 64.0 ps of skew),
@@ -268,9 +270,9 @@ so the three stay open until a release run signs them off.
      - serious
      - Fixed in ``f16c2a8``; run P12's routed database reads 337.7 ps at
        SS by the flow's extraction (1.0 by the same method: 341.3 ps),
-       and run P13's sign-off database reads 337.6 ps max and 64.4 ps
-       of skew at SS (279.9 and 63.3 at TT, 252.7 and 65.0 at FF); the
-       release run is still to sign it off. The
+       and the release 1.1 run's signed-off database (as P13's) reads
+       337.6 ps max and 64.4 ps of skew at SS (279.9 and 63.3 at TT, 252.7
+       and 65.0 at FF); closed on that run. The
        correlator's larger tree took one more H-tree level and the tree
        builder padded the other branches to it (16 ps on the mean), and the
        oscillator's leaf hung 147 um from its tap through a repeater that
@@ -316,7 +318,9 @@ written, each time by reading it against the requirements and the plan.
        buffers, places them together in their band and holds them there
        through every later stage. The rest of each band stays open.
      - The band check in CI, seen to fail on ``rank_band_moved``. The 1.1
-       release run.
+       release run's floorplan check on its final database, which found
+       every rank register and port buffer in its band
+       (``runs/release_1.1.rst``).
    * - J2
      - The ECO kept the routed database whenever routed setup and hold were
        both positive, so a routed +4 ps would have gone to sign-off as
@@ -327,10 +331,11 @@ written, each time by reading it against the requirements and the plan.
      - ``flow/eco.tcl`` repairs whenever routed setup is under the 10 ps
        aim, hold fails or the shift pass asks for delay cells, and repairs
        setup to 20 ps, the aim plus the reroute cost measured in 1.0.
-     - Run P13's ECO log and sign-off slack (``runs/p13_release_run.rst``):
-       routed +29.8 ps, hold -3.5 ps, so the stage repaired hold only, and
-       sign-off read +29.6 ps (reroute cost at most 0.2 ps). P13 did not
-       exercise the branch that this row is about, routed setup positive
+     - The release 1.1 run's ECO log and sign-off slack
+       (``runs/release_1.1.rst``), as run P13's before it: routed +29.8 ps,
+       hold -3.5 ps, so the stage repaired hold only, and sign-off read
+       +29.6 ps (reroute cost at most 0.2 ps). Neither run
+       exercised the branch that this row is about, routed setup positive
        but under 10 ps. The stage's decision is now ``flow/eco_decision.tcl``,
        which ``make eco-decision`` in CI runs on written cases
        (``tests/cases/eco_decision``), seen to fail on the rule before 1.1

@@ -7,14 +7,13 @@ beamformer sits north of it and the DPD south. These notes give what the
 chip level must provide to place, clock, power, time and test the block, and
 what the block assumes of it.
 
-Every figure below was measured on the final database of run P13: the ECO
-stage's result that ``make signoff`` built from a clean checkout of
-``032fde3`` (release 1.1's design), with sign-off's parasitics of that run.
-P13 passed every check but sign-off's record check, so release 1.1 is not
-signed off yet and its release run will give these tables again. Where a
-figure of release 1.0 (``b9489d5``), the signed-off release, is given beside
-it, it is named so. The chains follow placement, so they are P13's
-database's and no other's.
+Every figure below was measured on the final database of release 1.1's
+release run: the ECO stage's result that ``make signoff`` built from a clean
+checkout of ``60effff`` and signed off, with sign-off's parasitics of that
+run (``runs/release_1.1.rst``). Run P13 of ``032fde3`` built the same
+database before it, figure for figure. Where
+a figure of release 1.0 (``b9489d5``) is given beside it, it is named so.
+The chains follow placement, so they are this database's and no other's.
 ``make integration-figures`` prints the tree, antenna
 bus, pin, drop and chain figures again from the database in
 ``$(SIGNOFF_DIR)`` and the sign-off output in ``$(SIGNOFF_OUT)`` (by default
@@ -243,7 +242,7 @@ each other. Each drives its own tree, built to an insertion delay of at most
 neighbours' trees are matched to. Insertion delay is taken at each register
 clock pin midway between early and late arrival, from the clock pin with its
 driving cell, and is judged on the latest register. SRAM clock pins are left
-out. Run P13, in ps, from ``make tree-bus-report``:
+out. The release run, in ps, from ``make tree-bus-report``:
 
 ==========  =======  =====================  =====================  =====================
 Tree        Sinks    SS mean, max, skew     TT mean, max, skew     FF mean, max, skew
@@ -285,7 +284,7 @@ rank-to-rank hop is the long one, across the die over the symbol bank; the
 port hops are a few microns. One clk_dl tree reaches both bands from one
 trunk.
 
-Run P13, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
+The release run, in ps, from ``make tree-bus-report`` (each hop over all 512 bits):
 
 =========================  =================  =================  =================
 Hop                        SS setup, hold     TT setup, hold     FF setup, hold
@@ -371,7 +370,7 @@ supply at the points       ideal
 =========================  ===========================================================
 
 ``scripts/bump_sources.tcl`` writes these points into the ``[power]`` table
-of the sign-off configuration. With them, sign-off's ir check of run P13
+of the sign-off configuration. With them, sign-off's ir check of the release run
 gives 2.323% on VDD and 2.338% on VSS (release 1.0: 2.337% and 2.336%),
 against 2.5%, with the grid's stacks at
 the sample FIFO macros and the weight SRAM (run P8, before them, gave 3.68%
@@ -385,7 +384,7 @@ Test
 The 16 scan chains run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``scan_clk``, 10 ns (100 MHz), in shift mode only. They are stitched by
 location at placement, and the shift simulation of the final netlist of
-run P13 found all of them intact:
+the release run found all of them intact:
 
 =========  ================================  ===========  =====================================
 Chain      Tree                              Scan flops   Lockup latch
@@ -403,12 +402,12 @@ so the output of every chain of odd length is inverted: chains 0, 1, 2, 4 to
 7, 9 to 11, 13 and 14. Chain 15 passes from clk_dl to clk_ring at position
 1,026. In shift that one passage between trees holds by +5,015 ps at FF
 (+4,994 at SS, +5,007 at TT), and sign-off's shift hold over the block is
-+4.8 ps at FF (run P13).
++4.8 ps at FF (the release run).
 
 The tester changes ``scan_in`` between 1 and 3 ns after the ``scan_clk`` edge
 and samples ``scan_out`` 3 ns before the next edge, both counted from the
 mean ``scan_clk`` arrival at the registers (417.9 ps at SS, 334.4 ps at TT
-and 291.6 ps at FF in run P13).
+and 291.6 ps at FF in the release run).
 
 Test-mode pin rules:
 
