@@ -207,8 +207,23 @@ database kept +29.6 ps through the ECO. clk_core's skew grew from 47.4 to
 Hand-off
 ========
 
-``make handoff`` runs in the same checkout after ``make signoff``; its
-figures follow here when it ends.
+``make handoff`` ran in the same checkout after ``make signoff`` and ended
+after 1,165 s (19.4 minutes) with every view written from
+``build/ssbm/eco``: the database, GDS, LEF, netlist, SPEF, and a Liberty
+view and an SDC for each of ``func`` and ``shift`` at SS, TT and FF, each
+corner in an OpenROAD session of its own (1.7 to 2.3 minutes and under 2.5 GB
+each). Its list of files names commit ``60effff``, the verdict ``SIGNOFF
+PASS`` of this run, and the database's SHA-256, which is that of run P13's
+database. The checkout was still clean when it ended.
+
+Each hand-off SDC, read in a fresh OpenSTA session with the hand-off
+netlist and SPEF, gives sign-off's worst setup and hold on internal paths
+to 0.5 ps or better (``handoff_sdc_check: PASS``); on port paths the two
+differ by 16.6 to 32.2 ps, since the hand-off SDC counts port delays from
+the mean register arrival and sign-off's from one register near it. Hold
+buffers take 3.05% of cell area (5,403 cells), and the one scan passage
+between trees holds by +5,014.7 ps at FF. ``release_1.1_handoff.txt``
+holds excerpts.
 
 Release run
 ===========
