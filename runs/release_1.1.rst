@@ -9,9 +9,9 @@ with every pin placed by its rules, power grid, placement with the antenna
 bus ranks held in their bands, clock trees, shift hold repair, global and
 detailed route, the final database, the ECO stage, the whole sign-off and
 the project's own checks. ``signoff/pending`` was empty. No other run
-shared the machine during it. ``make handoff`` follows in the same checkout,
-and then a sign-off run with ``--release`` on the same database in a folder
-of its own.
+shared the machine during it. ``make handoff`` followed in the same
+checkout, and then a sign-off run with ``--release`` judged the same
+database in a folder of its own.
 
 ``60effff`` carries the record that run P13 of ``032fde3`` renewed
 (``runs/signoff.csv``); the commits between them change the README,
@@ -228,8 +228,25 @@ holds excerpts.
 Release run
 ===========
 
-The sign-off run with ``--release`` on the same database follows ``make
-handoff``; its lines follow here when it ends.
+After ``make handoff``, in the same clean checkout, ``signoff run
+signoff/ssbm.toml -D stage_dir=build/ssbm/eco --release -j 8 --out`` a
+folder of its own judged the same database in 59 minutes, with nothing
+beside it, and gave the same figures and verdict, with ``"release": true``
+in its report::
+
+   signoff 1.6d: ssbm (block, asap7); logs in /var/cache/rel12/release_signoff
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1156 s
+   PASS  rtl          7 of 7 items passed, 2594 s
+   PASS  routing      6 of 6 items passed, 3506 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ssbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release run exit 0 after 3520 s
+
+The other 24 checks passed too. Its report gives setup 0.029596 ns and hold
+0.004754 ns, as ``make signoff``'s run. Its rtl check read the RTL as
+written, with a SAT conflict limit of 3000, as ``make signoff``'s did; that
+reading took 36 minutes here, on 8 cores shared with the run's other checks.
 
 Stage time and memory
 =====================
@@ -259,6 +276,8 @@ ECO: final DEF and GDS                      3.5 min, 3.6 GB      3.2 min, 3.6 GB
 sign-off run (default cores)                55.4 min             56 min
 own checks                                  12.8 min             15 min
 whole ``make signoff``                      4.2 hours            4.4 hours
+``make handoff``                            19.5 min             19.4 min
+sign-off run with ``--release`` (8 cores)   52 min               59 min
 ==========================================  ===================  ===================
 
 Runs on the way
