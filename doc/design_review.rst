@@ -234,10 +234,14 @@ figures first but failed sign-off's record check on a stale record.
      - Every signal pin is placed by the floorplan from rules by interface
        (``flow/pin_rules.tcl``), and the pin placer is no longer run. The
        positions depend only on the outline and the macros, which the same
-       script places.
+       script places. Closed on the release 1.1 run: the floorplan check
+       in its ``make signoff``, run on the signed-off database, computed
+       every signal pin again from the rules and found none off its rule,
+       off its edge or layer, or closer than its layer's spacing.
      - The floorplan check in CI computes every pin again from the rules,
        seen to fail on ``pin_moved`` (one pin) and on release 1.0's
-       database (379 pins).
+       database (379 pins). The release 1.1 run's floorplan check
+       (``runs/release_1.1.rst``).
    * - L3
      - The ECO's detailed reroute changes the wires of the nets that its
        repair touched. In run P9 the repair left setup at +5.5 ps or more
@@ -393,10 +397,16 @@ written, each time by reading it against the requirements and the plan.
      - ``make ci`` runs the correlator unit bench at 2 to 6 lanes (``make
        corr-bench``), which saturated 31 of 64 power sums and 20 of 64
        error sums with its first seed over its first eight bursts, and 40
-       of 80 and 27 of 80 once the rail burst of J8 was added. The change itself was proved equal
-       to the old adder at 2 to 6 lanes by induction.
+       of 80 and 27 of 80 once the rail burst of J8 was added. The change
+       itself is proved equal to the accumulator that saturated in the
+       adding cycle, at 2 to 6 lanes, by temporal induction on the two
+       designs side by side (``make accum-equiv``): each power and error
+       ring place of the old design equals the new place as read out, and
+       every output is equal.
      - ``make corr-bench`` in CI. At four lanes each of the three faults
-       fails it with 7 to 21 wrong result words.
+       fails it with 7 to 21 wrong result words. ``make accum-equiv`` in
+       CI, seen to fail on ``tests/cases/corr_flag_bit24`` (base case
+       falsified at two lanes).
    * - J8
      - A flag set from the sum's bit 24 alone, missing an overflow that
        shows only in bits 26:25 (a single error term of 2^25 onto a small

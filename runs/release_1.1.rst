@@ -76,6 +76,11 @@ Every own check passed on the same database::
    tree_bus_report: PASS
    RESET X CHECK PASS: 11056 output samples known over 300 clk_ring cycles after release
 
+The floorplan check computed every signal pin of the signed-off database
+again from ``flow/pin_rules.tcl`` and found none off its rule, edge, layer
+or spacing (review row L2), and found every rank register and port buffer in
+its band (row L1).
+
 Every stage's database came out as run P13's: the synthesis netlist, the
 floorplan and the placement with the same SHA-256, global route at -28.4 ps
 before its repair and +19.7 ps after it with 0 overflow, and every figure of
