@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad accum-equiv accum-equiv-bad check-rank-bands-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -146,6 +146,25 @@ corr-bench-sat-bad: | $(LOGS)
 	grep -q "BENCH FAIL: entry .* error sum is .*, expected ffffff" $(LOGS)/corr_bench_sat_bad.log
 	test -z "$$(grep "BENCH FAIL" $(LOGS)/corr_bench_sat_bad.log | grep -v -e "result word" -e "error sum" -e "errors$$")"
 
+# The accumulator's sticky saturation flag proved equal, by induction at 2 to 6 lanes, to the
+# accumulator that saturated in the adding cycle (rtl/corr_accum.sv with the flag patched out).
+accum-equiv: | $(LOGS)
+	BUILD=$(abspath $(BUILD))/accum_equiv scripts/accum_equiv.sh > $(LOGS)/accum_equiv.log 2>&1 || \
+	  (grep "^accum_equiv\|^ACCUM" $(LOGS)/accum_equiv.log; exit 1)
+	grep "^accum_equiv\|^ACCUM EQUIV PASS" $(LOGS)/accum_equiv.log
+
+# Passes only when the proof fails on a copy whose flag is set from the sum's bit 24 alone.
+accum-equiv-bad: | $(LOGS)
+	rm -rf $(BUILD)/accum_equiv_bad
+	mkdir -p $(BUILD)/accum_equiv_bad
+	cp rtl/corr_accum.sv $(BUILD)/accum_equiv_bad/corr_accum.sv
+	patch -s $(BUILD)/accum_equiv_bad/corr_accum.sv < tests/cases/corr_flag_bit24/flag_bit24.patch
+	@if BUILD=$(abspath $(BUILD))/accum_equiv_bad/proof ACCUM_RTL=$(abspath $(BUILD))/accum_equiv_bad/corr_accum.sv LANES=2 \
+	  scripts/accum_equiv.sh > $(LOGS)/accum_equiv_bad.log 2>&1; then \
+	  echo "accumulator proof passed on tests/cases/corr_flag_bit24"; exit 1; fi
+	grep "^ACCUM EQUIV FAIL: lanes 2$$" $(LOGS)/accum_equiv_bad.log
+	grep -q "model found for base case: FAIL" $(BUILD)/accum_equiv_bad/proof/prove_2.log
+
 # The [power] source points of the sign-off configuration follow the M9 straps, so they are
 # written again whenever the grid changes; the target shows the difference.
 bump-sources: $(BUILD)/2_floorplan.odb
@@ -172,6 +191,8 @@ ci:
 	$(MAKE) corr-bench || failed="$$failed corr_bench"; \
 	$(MAKE) corr-bench-bad || failed="$$failed corr_bench_bad"; \
 	$(MAKE) corr-bench-sat-bad || failed="$$failed corr_bench_sat_bad"; \
+	$(MAKE) accum-equiv || failed="$$failed accum_equiv"; \
+	$(MAKE) accum-equiv-bad || failed="$$failed accum_equiv_bad"; \
 	$(MAKE) eco-decision || failed="$$failed eco_decision"; \
 	$(MAKE) eco-decision-bad || failed="$$failed eco_decision_bad"; \
 	$(MAKE) ci-flow || failed="$$failed flow"; \
