@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad accum-equiv accum-equiv-bad check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -183,6 +183,13 @@ reset-sweep-bad: | $(LOGS)
 	-SWEEP_POINTS=40 scripts/reset_sweep.sh tests/cases/reset_sweep_bad > $(LOGS)/reset_sweep_bad.log 2>&1
 	grep -q "reset_sweep: FAIL, 40 of 40 reset times" $(LOGS)/reset_sweep_bad.log
 
+# Sign-off's two equivalence checks on the placed database: the placed netlist against the
+# synthesized one (equiv) and against the RTL (rtl). make signoff runs both on the final database.
+# No prerequisite, so that the placement that CI built (without timing) is the one judged.
+ci-equiv:
+	test -f $(BUILD)/3_place.odb
+	signoff run signoff/ssbm.toml --only equiv,rtl -D final=3_place --out $(BUILD)/signoff_equiv
+
 # CI
 ci:
 	@failed=""; \
@@ -197,11 +204,14 @@ ci:
 	$(MAKE) eco-decision-bad || failed="$$failed eco_decision_bad"; \
 	$(MAKE) ci-flow || failed="$$failed flow"; \
 	if [ -f $(BUILD)/3_place.odb ]; then \
+	  $(MAKE) ci-equiv > $(LOGS)/ci_equiv.log 2>&1 & equiv=$$!; \
 	  signoff run signoff/ssbm.toml --early $(BUILD)/3_place.odb || failed="$$failed early"; \
 	  $(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	  $(MAKE) check-floorplan-bad || failed="$$failed floorplan_bad"; \
 	  $(MAKE) check-rank-bands-bad || failed="$$failed rank_bands_bad"; \
-	else failed="$$failed early floorplan"; fi; \
+	  wait $$equiv || failed="$$failed equiv"; \
+	  cat $(LOGS)/ci_equiv.log; \
+	else failed="$$failed early floorplan equiv"; fi; \
 	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; \
 	echo "CI PASSED"
 
