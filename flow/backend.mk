@@ -19,6 +19,8 @@ INPUTS_gds = $(BUILD)/6_final.def flow/gds.py
 INPUTS_eco_parasitics = $(BUILD)/6_final.odb signoff/ssbm.toml signoff/ssbm.limits.toml
 INPUTS_eco = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_SPEF) constraints/func.sdc constraints/shift.sdc \
              flow/common.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_decision.tcl flow/droute.tcl
+# The ECO's setup aim is part of its inputs: unset (10 ps) in every release run.
+SETTINGS_eco = setup_aim $(ECO_SETUP_AIM)
 INPUTS_eco_final = $(ECO)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
 INPUTS_eco_gds = $(ECO)/6_final.def flow/gds.py
 
