@@ -60,10 +60,23 @@ if {![eco_needs_repair $setup_before $hold_before $shift_cells $setup_aim]} {
 }
 
 # CELLS BEFORE THE ECO
+# Each cell's master and place, and the net on each of its pins, so that the nets of a
+# cell whose pins were reconnected are found as well as those of a new, resized or
+# moved cell.
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 set block [ord::get_db_block]
 set before {}
+set before_pins {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_pins [$inst getName] [pin_nets $inst]
 }
 
 # REPAIR
@@ -169,9 +182,13 @@ puts "shift hold delay cells: $index"
 
 repair_design
 # The reroute took back 4 ps in run P8, 6 ps in P9 and 9.9 ps in the release 1.0 run, so
-# setup is repaired to the 10 ps aim plus that cost.
+# setup is repaired to the 10 ps aim plus that cost. Pins are not swapped: this session
+# times the nets that a swap moves with estimated wires. In run P14 eight of the 16 swaps
+# lay on the correlator's s6_z_power4[4] to s7_power_sum[34] path, which this session then
+# read at +52.4 ps and sign-off's extraction, after the reroute, at +29.8 ps, against
+# +40.7 ps before the ECO.
 set reroute_cost 10.0
-repair_timing -setup -setup_margin [expr {$setup_aim + $reroute_cost}] -repair_tns 100 -verbose
+repair_timing -setup -setup_margin [expr {$setup_aim + $reroute_cost}] -repair_tns 100 -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells */HB*]
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -214,12 +231,29 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTE
-# The wires of every net on a new, resized or moved cell are destroyed, so the
-# router connects them again from scratch.
+# The wires of every net on a new, resized or moved cell, and of every net that was
+# connected to or taken from a pin of a cell in its place, are destroyed, so the router
+# connects them again from scratch.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    # A cell in its place: only the nets that changed on one of its pins, and the nets
+    # that they replaced there.
+    set pins [pin_nets $inst]
+    dict for {pin net_name} $pins {
+      set old_name [expr {[dict exists $before_pins $name $pin] ? [dict get $before_pins $name $pin] : ""}]
+      if {$old_name eq $net_name} continue
+      foreach changed_name [list $old_name $net_name] {
+        if {$changed_name eq ""} continue
+        set net [$block findNet $changed_name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $changed_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
