@@ -237,23 +237,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    # A cell in its place: only the nets that changed on one of its pins, and the nets
-    # that they replaced there.
-    set pins [pin_nets $inst]
-    dict for {pin net_name} $pins {
-      set old_name [expr {[dict exists $before_pins $name $pin] ? [dict get $before_pins $name $pin] : ""}]
-      if {$old_name eq $net_name} continue
-      foreach changed_name [list $old_name $net_name] {
-        if {$changed_name eq ""} continue
-        set net [$block findNet $changed_name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched $changed_name $net
-        }
-      }
-    }
-    continue
-  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -263,6 +247,23 @@ foreach inst [$block getInsts] {
 }
 dict for {name net} $far_nets {
   dict set touched $name $net
+}
+# A cell in its place: the nets that changed on one of its pins, and the nets that they
+# replaced there. Most of them are already on the list through a new cell.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_pins $name]} continue
+  dict for {pin net_name} [pin_nets $inst] {
+    set old_name [expr {[dict exists $before_pins $name $pin] ? [dict get $before_pins $name $pin] : ""}]
+    if {$old_name eq $net_name} continue
+    foreach changed_name [list $old_name $net_name] {
+      if {$changed_name eq "" || [dict exists $touched $changed_name]} continue
+      set net [$block findNet $changed_name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $changed_name $net
+      }
+    }
+  }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
