@@ -299,6 +299,8 @@ Release 1.1 fixes the pins by rules, holds the antenna bus ranks in their
 bands and gives the correlator lane its two added stages. The job was
 reviewed before the change, and the lane change again after its RTL was
 written, each time by reading it against the requirements and the plan.
+Row J9 came later, from run P14, which ran the ECO's setup repair on the
+release run's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +345,13 @@ written, each time by reading it against the requirements and the plan.
        but under 10 ps. The stage's decision is now ``flow/eco_decision.tcl``,
        which ``make eco-decision`` in CI runs on written cases
        (``tests/cases/eco_decision``), seen to fail on the rule before 1.1
-       (``eco_kept_positive``). The repair that follows that decision has
-       not run on a routed block with such a figure.
+       (``eco_kept_positive``). Runs P14 and P15
+       (``runs/p14_p15_eco_setup_repair.rst``) ran the repair on release
+       1.1's routed database with the aim raised to 40 ps: P14 lost 20.3 ps
+       of its repair at sign-off (row J9); P15, after the fix of J9, took
+       setup from +29.8 ps routed to +40.8 ps at sign-off, 0.1 ps above its
+       own figure. A routed block under the real 10 ps aim has not been
+       met.
    * - J3
      - Each added lane stage moves the terms one cycle later. With two
        added stages and ``TERM_STAGE`` left at 6, every sum posts to the
@@ -424,3 +431,20 @@ written, each time by reading it against the requirements and the plan.
        on ``tests/cases/corr_flag_bit24`` with two wrong error sums
        (0x40bb2c and 0x802ef9 for 0xffffff) and nothing else. It fails the
        same way at 2 to 6 lanes with seeds 1 and 2.
+   * - J9
+     - The ECO's setup repair swapped the inputs of 16 gates, eight of them
+       on the correlator's stage 7 power sum, and timed the nets that it
+       moved with estimated wires, lower than sign-off's extraction (2.22
+       against 3.52 fF on one of them). In run P14, with the aim at 40 ps,
+       the repair read +50.1 ps and sign-off +29.8 ps, on that path, which
+       had +40.7 ps before the ECO. The nets of a cell whose pins were
+       swapped were not on the reroute list, which held only those of new,
+       resized and moved cells; the router connected them anyway.
+     - serious
+     - The setup repair swaps no pins (``-skip_pin_swap``), and every net
+       given to or taken from a pin of a cell in its place is rerouted.
+       With the aim unset the stage writes the release run's database
+       before routing byte for byte.
+     - Run P15 (``runs/p14_p15_eco_setup_repair.rst``): repair +40.7 ps,
+       sign-off +40.8 ps, lvs and routing pass. Resized and new cells are
+       still timed on estimated wires; P15 lost nothing to that.

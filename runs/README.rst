@@ -221,6 +221,26 @@ estimate.
      - 0 router violations; sign-off drc and lvs pass; drop 2.323% and 2.338%; every check passed, lock and record among them
      - 118,324
      - 18,054 (standard cells)
+   * - `p14_p15_eco_setup_repair <p14_p15_eco_setup_repair.rst>`_ (P14)
+     - ``1415e78``, release 1.1's routed database
+     - ECO with the setup aim at 40 ps (pin swaps allowed), sign-off slack, lvs and routing
+     - +29.8 (sign-off; the repair read +50.1)
+     - 0
+     - func +4.8 ps at FF
+     - not read
+     - 0 router violations; lvs and routing pass
+     - not read
+     - not read
+   * - `p14_p15_eco_setup_repair <p14_p15_eco_setup_repair.rst>`_ (P15)
+     - ``f2c4406``, release 1.1's routed database
+     - ECO with the setup aim at 40 ps (no pin swaps), sign-off slack, lvs and routing
+     - +40.8 (sign-off; the repair read +40.7)
+     - 0
+     - func +4.8 ps at FF
+     - not read
+     - 0 router violations; lvs and routing pass
+     - not read
+     - not read
 
 Stage time and memory
 =====================
