@@ -47,7 +47,10 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_b
 # ECO_SETUP_AIM sets another aim, only to exercise the repair on a routed block whose
 # setup is already above 10 ps (run P14); make signoff leaves it unset.
 source flow/eco_decision.tcl
-set setup_aim [expr {[info exists ::env(ECO_SETUP_AIM)] ? double($::env(ECO_SETUP_AIM)) : 10.0}]
+set setup_aim 10.0
+if {[info exists ::env(ECO_SETUP_AIM)]} {
+  set setup_aim [expr {double($::env(ECO_SETUP_AIM))}]
+}
 puts [format "setup aim %.1f ps" $setup_aim]
 set channel [open $eco_dir/shift_hold.txt]
 set shift_cells [string length [string trim [read $channel]]]
