@@ -52,6 +52,7 @@ module ring_node
   logic        forward;
   logic [2:0]  length_after_header;
   logic        own_header;
+  logic        packet_end;               // byte completes a whole packet
   logic        request_write;
   logic [47:0] request_bytes;
   logic        request_done;
@@ -60,6 +61,7 @@ module ring_node
   assign header = in_valid && remaining == 3'd0 && !drop;
   assign own_header = header && !in_data[7] && in_data[5:0] == NODE_ID;
   assign forward = in_valid && !drop && (header ? !own_header : !own);
+  assign packet_end = !header && remaining == 3'd1;
 
   always_comb begin
     case (in_data[7:6])
@@ -200,8 +202,8 @@ module ring_node
   // PASS-THROUGH QUEUE
   // Bytes to forward wait here while the node sends, and keep waiting until
   // the queue drains in a gap of the input.
-  logic [8:0]  queue [QUEUE_DEPTH];      // first-byte flag, byte
-  logic [8:0]  queue_front;
+  logic [9:0]  queue [QUEUE_DEPTH];      // last-byte flag, first-byte flag, byte
+  logic [9:0]  queue_front;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;
@@ -210,21 +212,27 @@ module ring_node
   logic        queue_pop;
   logic        sending;
   logic        next_first;
+  logic        open;                     // last byte out left a packet unfinished
+  logic        pass;
 
   assign queue_empty = queue_count == 4'd0;
 
-  // The answer may start only where the forwarded stream is between packets.
+  // The answer, or a queued packet, may start only where the forwarded stream
+  // is between packets. Where a forwarded packet was cut short upstream, the
+  // output stays idle for one cycle first, because the next node frames
+  // packets by the same gap rule.
   assign queue_front = queue[queue_head];
   assign next_first = queue_empty ? !forward || header : queue_front[8];
-  assign send_start = state == READY && next_first;
+  assign send_start = state == READY && next_first && !open;
   assign sending = send_start || state == SEND;
 
-  assign queue_pop = !queue_empty && !sending;
-  assign queue_push = forward && (sending || !queue_empty) && queue_count != 4'(QUEUE_DEPTH);
+  assign queue_pop = !queue_empty && !sending && !(open && queue_front[8]);
+  assign pass = forward && queue_empty && !sending && !(open && header);
+  assign queue_push = forward && !pass && queue_count != 4'(QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_tail] <= {header, in_data};
+      queue[queue_tail] <= {packet_end, header, in_data};
     end
   end
 
@@ -249,18 +257,23 @@ module ring_node
     if (rst) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'd0;
+      open <= 1'b0;
     end else if (sending) begin
       ring_out_valid <= 1'b1;
       ring_out_data <= send_byte;
-    end else if (!queue_empty) begin
+      open <= 1'b0;
+    end else if (queue_pop) begin
       ring_out_valid <= 1'b1;
       ring_out_data <= queue_front[7:0];
-    end else if (forward) begin
+      open <= !queue_front[9];
+    end else if (pass) begin
       ring_out_valid <= 1'b1;
       ring_out_data <= in_data;
+      open <= !packet_end;
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'd0;
+      open <= 1'b0;
     end
   end
 

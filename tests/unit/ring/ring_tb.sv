@@ -750,6 +750,46 @@ module ring_tb;
     wait_quiet();
     read_check(16'h2003, weight_values[3]);
 
+    // A cut packet leaves with an idle cycle behind it, straight through ahead
+    // of the answer or out of the buffer after it. The monitor frames the
+    // output by the gap rule, so a missing gap merges two packets.
+    for (int cut = 1; cut <= 6; cut++) begin
+      for (int idle = 0; idle <= 6; idle++) begin
+        own_expected.push_back(response_bytes(1'b0, NODE, 8'h00, 32'h0000_cdef));
+        queue_bytes(request_bytes(1'b0, NODE, 16'h0010, '0), 0);
+        repeat (idle) tx_queue.push_back(9'd0);
+        foreign(first_bytes(request_bytes(1'b1, 6'd5, 16'h1234, 32'h5678_9abc), cut), 1);
+        foreign(request_bytes(1'b0, 6'd7, 16'h796f, '0), 1);
+        wait_quiet();
+      end
+    end
+
+    // Cut and whole packets mixed around this node's own requests
+    for (int round = 0; round < 40; round++) begin
+      int budget;
+      own_expected.push_back(response_bytes(1'b0, NODE, 8'h00, 32'd5));
+      queue_bytes(request_bytes(1'b0, NODE, 16'h0011, '0), $urandom % 2);
+      repeat ($urandom % 6) tx_queue.push_back(9'd0);
+      budget = 8;
+      while (budget >= 1) begin
+        bytes_t bytes;
+        bit cut;
+        bytes = $urandom % 2 ? request_bytes(1'b1, 6'd40, 16'($urandom), $urandom)
+                             : response_bytes(1'b0, 6'($urandom), 8'($urandom), $urandom);
+        cut = $urandom % 2;
+        if (cut) begin
+          bytes = first_bytes(bytes, 1 + $urandom % 5);
+        end
+        if (bytes.size() > budget) begin
+          break;
+        end
+        budget -= bytes.size();
+        foreign(bytes, cut || $urandom % 3 == 0);
+      end
+      wait_quiet();
+    end
+    read_check(16'h2003, weight_values[3]);
+
     // A ring reset drops the packets in flight, also the rest of a run that
     // continues after the node leaves reset.
     accept_any = 1;
