@@ -46,8 +46,8 @@ module loop_unit (
 
   typedef enum logic [2:0] {
     IDLE,
-    RESULT_READ,
-    RESULT_WAIT,
+    FETCH,
+    TAKE,
     WEIGHT_READ,
     WEIGHT_WAIT,
     COMPUTE,
@@ -69,6 +69,14 @@ module loop_unit (
 
   logic signed [23:0] gain_sum_i;       // G from the result entry
   logic signed [23:0] gain_sum_q;
+  logic [3:0]         fetched;          // gains stored so far
+  logic               fetch_sent;       // all 16 result reads granted
+  logic               fetch_gap;        // result read granted last cycle
+  logic [4:0]         scale_pipe;       // G*GAIN_MULT in flight, by cycle
+  logic signed [8:0]  scaled_i;
+  logic               store_shift;
+  logic signed [8:0]  gain_store_i [16];  // g of the burst, stream order from [0]
+  logic signed [8:0]  gain_store_q [16];
   logic [63:0]        weight_word;
   logic [31:0]        entry;
   logic signed [7:0]  expected_i;
@@ -80,7 +88,7 @@ module loop_unit (
   logic signed [16:0] mult_b;
   logic signed [41:0] product;
 
-  logic signed [8:0]  gain_i;           // g
+  logic signed [8:0]  gain_i;           // g of the current antenna
   logic signed [8:0]  gain_q;
   logic signed [8:0]  target_i;         // t
   logic signed [8:0]  target_q;
@@ -147,18 +155,16 @@ module loop_unit (
     case (state)
       IDLE: begin
         if (post_valid) begin
-          state_next = RESULT_READ;
+          state_next = FETCH;
         end
       end
-      RESULT_READ: begin
-        if (result_gnt) begin
-          state_next = RESULT_WAIT;
+      FETCH: begin
+        if (scale_pipe[4] && fetched == 4'd15) begin
+          state_next = TAKE;
         end
       end
-      RESULT_WAIT: begin
-        if (result_rvalid) begin
-          state_next = WEIGHT_READ;
-        end
+      TAKE: begin
+        state_next = WEIGHT_READ;
       end
       WEIGHT_READ: begin
         if (weight_gnt) begin
@@ -171,7 +177,7 @@ module loop_unit (
         end
       end
       COMPUTE: begin
-        if (step == 4'd9 && update_free) begin
+        if (step == 4'd7 && update_free) begin
           state_next = WEIGHT_WRITE;
         end
       end
@@ -179,7 +185,7 @@ module loop_unit (
         if (weight_gnt && last_stream) begin
           state_next = BOOST;
         end else if (weight_gnt) begin
-          state_next = RESULT_READ;
+          state_next = WEIGHT_READ;
         end
       end
       BOOST: begin
@@ -203,11 +209,11 @@ module loop_unit (
     end
   end
 
-  // COMPUTE holds at step 9 and BOOST at steps 3 and 4 until the update
+  // COMPUTE holds at step 7 and BOOST at steps 3 and 4 until the update
   // register is free.
   always_comb begin
     case (state)
-      COMPUTE: step_advance = step != 4'd9;
+      COMPUTE: step_advance = step != 4'd7;
       BOOST: step_advance = step < 4'd3 || (step == 4'd3 && update_free);
       default: step_advance = 1'b0;
     endcase
@@ -221,7 +227,10 @@ module loop_unit (
     end
   end
 
-  assign post_ready = state == IDLE;
+  // The burst is taken only once its 16 gains are in gain_store. The
+  // correlator writes the next burst's entries as soon as post_valid falls,
+  // and with the same beam and antenna select these are the entries read here.
+  assign post_ready = state == TAKE;
 
   // BURST TAGS
   always_ff @(posedge clk) begin
@@ -229,20 +238,27 @@ module loop_unit (
       beam <= post_ssb;
       ant_sel <= post_ant_sel;
       seq <= post_seq;
-      boost_old <= cfg_boost[post_ssb];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == TAKE) begin
+      boost_old <= cfg_boost[beam];
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       stream <= 4'd0;
-    end else if (state == WEIGHT_WRITE && weight_gnt) begin
+    end else if (result_gnt || (state == WEIGHT_WRITE && weight_gnt)) begin
       stream <= stream + 4'd1;
     end
   end
 
   // SRAM REQUESTS
-  assign result_req = state == RESULT_READ;
+  // Result reads go every other cycle at most, so that each G gets the
+  // multiplier for two cycles.
+  assign result_req = state == FETCH && !fetch_sent && !fetch_gap;
   assign result_addr = entry_word;
 
   assign weight_req = state == WEIGHT_READ || state == WEIGHT_WRITE;
@@ -254,7 +270,7 @@ module loop_unit (
 
   // SRAM DATA
   always_ff @(posedge clk) begin
-    if (state == RESULT_WAIT && result_rvalid) begin
+    if (state == FETCH && result_rvalid) begin
       gain_sum_i <= odd ? result_rdata[255:232] : result_rdata[127:104];
       gain_sum_q <= odd ? result_rdata[231:208] : result_rdata[103:80];
     end
@@ -266,36 +282,88 @@ module loop_unit (
     end
   end
 
+  // GAIN FETCH
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_gap <= 1'b0;
+      scale_pipe <= '0;
+    end else begin
+      fetch_gap <= result_gnt;
+      scale_pipe <= {scale_pipe[3:0], state == FETCH && result_rvalid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      fetch_sent <= 1'b0;
+    end else if (result_gnt && stream == 4'd15) begin
+      fetch_sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      fetched <= 4'd0;
+    end else if (state == FETCH && scale_pipe[4]) begin
+      fetched <= fetched + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_pipe[3]) begin
+      scaled_i <= sat9_gain(product);
+    end
+  end
+
+  // The store fills at [15] and is read at [0]. It shifts once per gain
+  // fetched and once after each antenna update, and its enable, which
+  // reaches 288 flops, comes straight from a register.
+  always_ff @(posedge clk) begin
+    store_shift <= (state == FETCH && scale_pipe[3]) || (state == COMPUTE && step == 4'd7 && update_free);
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_shift) begin
+      for (int s = 0; s < 15; s++) begin
+        gain_store_i[s] <= gain_store_i[s + 1];
+        gain_store_q[s] <= gain_store_q[s + 1];
+      end
+      gain_store_i[15] <= scaled_i;
+      gain_store_q[15] <= sat9_gain(product);
+    end
+  end
+
+  assign gain_i = gain_store_i[0];
+  assign gain_q = gain_store_q[0];
+
   // SHARED MULTIPLIER
-  // Steps 0 to 5 of COMPUTE feed G*GAIN_MULT, EW*BOOST and g*g, I before Q.
-  // Each product leaves the multiplier three steps after its operands.
+  // FETCH feeds G*GAIN_MULT, I in the cycle after the read data and Q in the
+  // next. Steps 0 to 3 of COMPUTE feed EW*BOOST and g*g, I before Q. Each
+  // product leaves the multiplier three cycles after its operands.
   always_comb begin
-    case (step)
-      4'd0: begin
-        mult_a = 25'(gain_sum_i);
-        mult_b = signed'({1'b0, cfg_gain_mult});
-      end
-      4'd1: begin
-        mult_a = 25'(gain_sum_q);
-        mult_b = signed'({1'b0, cfg_gain_mult});
-      end
-      4'd2: begin
-        mult_a = 25'(expected_i);
-        mult_b = signed'({9'd0, boost_old});
-      end
-      4'd3: begin
-        mult_a = 25'(expected_q);
-        mult_b = signed'({9'd0, boost_old});
-      end
-      4'd4: begin
-        mult_a = 25'(gain_i);
-        mult_b = 17'(gain_i);
-      end
-      default: begin
-        mult_a = 25'(gain_q);
-        mult_b = 17'(gain_q);
-      end
-    endcase
+    if (state == FETCH) begin
+      mult_a = scale_pipe[0] ? 25'(gain_sum_i) : 25'(gain_sum_q);
+      mult_b = signed'({1'b0, cfg_gain_mult});
+    end else begin
+      case (step)
+        4'd0: begin
+          mult_a = 25'(expected_i);
+          mult_b = signed'({9'd0, boost_old});
+        end
+        4'd1: begin
+          mult_a = 25'(expected_q);
+          mult_b = signed'({9'd0, boost_old});
+        end
+        4'd2: begin
+          mult_a = 25'(gain_i);
+          mult_b = 17'(gain_i);
+        end
+        default: begin
+          mult_a = 25'(gain_q);
+          mult_b = 17'(gain_q);
+        end
+      endcase
+    end
   end
 
   loop_multiplier u_multiplier (
@@ -309,24 +377,22 @@ module loop_unit (
   always_ff @(posedge clk) begin
     if (state == COMPUTE) begin
       case (step)
-        4'd3: gain_i <= sat9_gain(product);
-        4'd4: gain_q <= sat9_gain(product);
-        4'd5: target_i <= sat9_target(product);
-        4'd6: target_q <= sat9_target(product);
+        4'd3: target_i <= sat9_target(product);
+        4'd4: target_q <= sat9_target(product);
         default: ;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 4'd7) begin
+    if (state == COMPUTE && step == 4'd5) begin
       delta_i <= 10'(target_i) - 10'(gain_i);
       delta_q <= 10'(target_q) - 10'(gain_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 4'd8) begin
+    if (state == COMPUTE && step == 4'd6) begin
       calib_new_i <= sat8(11'(calib_i) + 11'(delta_i >>> cfg_loop_shift));
       calib_new_q <= sat8(11'(calib_q) + 11'(delta_q >>> cfg_loop_shift));
     end
@@ -336,7 +402,7 @@ module loop_unit (
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       beam_power <= 22'd0;
-    end else if (state == COMPUTE && (step == 4'd7 || step == 4'd8)) begin
+    end else if (state == COMPUTE && (step == 4'd5 || step == 4'd6)) begin
       beam_power <= beam_power + 22'(product[16:0]);
     end
   end
@@ -373,7 +439,7 @@ module loop_unit (
   always_ff @(posedge clk) begin
     if (rst) begin
       update_valid <= 1'b0;
-    end else if (state == COMPUTE && step == 4'd9 && update_free) begin
+    end else if (state == COMPUTE && step == 4'd7 && update_free) begin
       update_valid <= 1'b1;
     end else if (state == BOOST && step == 4'd3 && update_free) begin
       update_valid <= 1'b1;
@@ -383,7 +449,7 @@ module loop_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (state == COMPUTE && step == 4'd9 && update_free) begin
+    if (state == COMPUTE && step == 4'd7 && update_free) begin
       update_data <= {1'b0, beam, ant_sel, stream, seq, gain_i, gain_q,
                       calib_new_i, calib_new_q, calib_i, calib_q};
     end else if (state == BOOST && step == 4'd3 && update_free) begin
