@@ -49,12 +49,25 @@ set_input_delay {*}$outside -min 450 [get_ports wu_ready]
 set_output_delay {*}$outside -max 450 [get_ports {wu_data* wu_valid}]
 set_output_delay {*}$outside -min 450 [get_ports {wu_data* wu_valid}]
 
+# The clamp on wu_data and wu_valid opens on the release edge of u_core_rst_sync, and the port
+# registers are cleared on that edge or earlier, so the release never changes what the beamformer
+# takes. What counts is the assertion, which reaches the pins from the clear of the same flop and has
+# no clock. The bound leaves 550 ps after the output budget. The timer does not pass the clear arc,
+# so the path is timed from the flop.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_core_rst_sync.release2_q*] -to [get_ports {wu_data* wu_valid}]
+set_false_path -hold -from [get_cells u_core_rst_sync.release2_q*] -to [get_ports {wu_data* wu_valid}]
+
 # register ring, clk_ring
 set outside [at_mean_arrival clk_ring]
 set_input_delay {*}$outside -max 5000 [get_ports {ring_in_data* ring_in_valid}]
 set_input_delay {*}$outside -min 5000 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay {*}$outside -max 5000 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$outside -min 5000 [get_ports {ring_out_data* ring_out_valid}]
+
+# The ring clamp is bounded from u_ring_rst_sync in the same way. The bound adds the 5 ns output
+# budget to 1 ns for the clamp itself.
+set_max_delay 6000 -ignore_clock_latency -from [get_cells u_ring_rst_sync.release2_q*] -to [get_ports {ring_out_data* ring_out_valid}]
+set_false_path -hold -from [get_cells u_ring_rst_sync.release2_q*] -to [get_ports {ring_out_data* ring_out_valid}]
 
 # RESETS
 # The three resets are asynchronous and reach only the clear pins of their rst_sync flops, whose release

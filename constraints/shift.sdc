@@ -8,7 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Shift mode selects scan_clk at the root of all four trees, opens every clock gate and shifts every
-# chain. scan_mode also holds each synchronized reset released.
+# chain. scan_mode also holds each synchronized reset released, which keeps the reset clamps on the wu
+# and ring outputs open.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -253,7 +253,7 @@ module ssbm
   // DOMAIN RESETS
   // A domain stays in reset until every handshake that its own reset started
   // has completed. The FIFO halves themselves take the bare synchronizer
-  // output, or the handshake could never finish.
+  // output, or the handshake could never finish, and each registers it once.
   logic core_rst;
   logic fb_rst;
   logic ring_rst;
@@ -428,13 +428,16 @@ module ssbm
   );
 
   // RING NODE
+  logic [7:0] node_out_data;
+  logic       node_out_valid;
+
   ring_node u_ring_node (
     .clk            (ring_clk),
     .rst            (ring_rst),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (ring_out_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (node_out_data),
+    .ring_out_valid (node_out_valid),
     .req_push       (request_push),
     .req_wdata      (request_wdata),
     .req_wready     (request_wready),
@@ -691,16 +694,30 @@ module ssbm
     .rdata  (weight_rdata)
   );
 
+  logic [63:0] port_data;
+  logic        port_valid;
+
   wu_port u_wu_port (
     .clk          (core_clk),
     .rst          (core_rst),
     .update_valid (update_valid),
     .update_data  (update_data),
     .update_ready (update_ready),
-    .wu_valid     (wu_valid),
-    .wu_data      (wu_data),
+    .wu_valid     (port_valid),
+    .wu_data      (port_data),
     .wu_ready     (wu_ready)
   );
+
+  // OUTPUT CLAMPS
+  // The port registers clear an edge or more after their reset pin falls, and
+  // hold random values at power-up. The synchronizer's output is asserted
+  // with the pin itself and holds the outputs low from the fall. The clamp
+  // opens on the release edge, and the registers are cleared on that edge or
+  // earlier.
+  assign wu_valid = port_valid & ~core_rst_sync;
+  assign wu_data = port_data & {64{~core_rst_sync}};
+  assign ring_out_valid = node_out_valid & ~ring_rst_sync;
+  assign ring_out_data = node_out_data & {8{~ring_rst_sync}};
 
   // ANTENNA BUS
   dl_pipe u_dl_pipe (
