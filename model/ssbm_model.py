@@ -256,9 +256,17 @@ def bin_word(subcarrier):
 
 # CORRELATOR
 
+# 181/256 stands for the 1/sqrt(2) of the standard's DMRS value
+DMRS_SCALE = 181
+DMRS_SHIFT = 8
+
+
 def pilot_product(yi, yq, xi, xq, is_dmrs):
     if is_dmrs:
-        return (yi * xi + yq * xq) >> 1, (yq * xi - yi * xq) >> 1
+        half = 1 << (DMRS_SHIFT - 1)
+        wi = yi * xi + yq * xq
+        wq = yq * xi - yi * xq
+        return (wi * DMRS_SCALE + half) >> DMRS_SHIFT, (wq * DMRS_SCALE + half) >> DMRS_SHIFT
     return yi * xi, yq * xi
 
 

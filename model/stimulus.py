@@ -14,8 +14,8 @@ def qpsk(rng, count):
 def ssb_grid(cell_id, ssb_index, rng, amplitude):
     """The 4 x 240 resource elements of one SSB.
 
-    PSS and SSS carry +/-amplitude. DMRS and PBCH data carry amplitude * (+/-1 +/-j), which is
-    what the correlator's shift by one for DMRS expects to give Z in the same units.
+    PSS and SSS carry +/-amplitude, and DMRS and PBCH data carry amplitude * (+/-1 +/-j) / sqrt(2),
+    so every resource element has the SSS's energy (TS 38.213 section 4.1).
     """
     grid = np.zeros((SYMBOLS, nr_reference.SSB_SUBCARRIERS), dtype=np.complex128)
     nid1, nid2 = nr_reference.cell_parts(cell_id)
@@ -27,9 +27,9 @@ def ssb_grid(cell_id, ssb_index, rng, amplitude):
     for symbol in (1, 2, 3):
         for k in nr_reference.dmrs_subcarriers(symbol, cell_id):
             xi, xq = next(values)
-            grid[symbol, k] = xi + 1j * xq
+            grid[symbol, k] = (xi + 1j * xq) / np.sqrt(2)
         data = nr_reference.pbch_data_subcarriers(symbol, cell_id)
-        grid[symbol, data] = qpsk(rng, len(data))
+        grid[symbol, data] = qpsk(rng, len(data)) / np.sqrt(2)
     return amplitude * grid
 
 

@@ -1,13 +1,13 @@
 // Partial products of |a|^2 + |b|^2 reduced to carry-save form over two register stages.
 module corr_square (
   input  logic               clk,
-  input  logic signed [17:0] a,          // |a| and |b| at most 65536
+  input  logic signed [17:0] a,          // |a| and |b| below 2^17, |a|^2 + |b|^2 below 2^34
   input  logic signed [17:0] b,
   output logic        [33:0] sum,        // sum + carry = |a|^2 + |b|^2, a cycle after a and b
   output logic        [33:0] carry
 );
 
-  localparam int ROWS = 34;              // 17 for each operand
+  localparam int ROWS = 36;              // 18 for each operand
 
   function automatic int rows_after(input int levels);
     int count;
@@ -36,9 +36,7 @@ module corr_square (
 
   // PARTIAL PRODUCTS
   // A negative operand is squared as its inverse c, since (c + 1)^2 = c^2 + 2c + 1,
-  // which saves the increment. Only +65536 sets bit 16 of c, and then the
-  // other bits are zero, so its square is bit 32 alone and shares the row
-  // of the correction 2c + 1, which only a negative operand has.
+  // which saves the increment.
   logic [1:0][16:0] c;
   logic [1:0]       negative;
 
@@ -50,7 +48,7 @@ module corr_square (
   function automatic logic [33:0] square_row(input logic [16:0] value, input int i);
     logic [33:0] bits;
     bits = 34'(value[i]) << (2 * i);
-    for (int j = i + 1; j < 16; j++) begin
+    for (int j = i + 1; j < 17; j++) begin
       bits = bits | (34'(value[i] & value[j]) << (i + j + 1));
     end
     return bits;
@@ -78,7 +76,7 @@ module corr_square (
       if (level == 0 && k < ROWS - 2) begin : g_square
         assign bits = square_row(c[k % 2], k / 2);
       end else if (level == 0) begin : g_correction
-        assign bits = (34'(c[k % 2][16]) << 32) | (negative[k % 2] ? 34'({c[k % 2], 1'b1}) : 34'd0);
+        assign bits = negative[k % 2] ? 34'({c[k % 2], 1'b1}) : 34'd0;
       end else if (k < 2 * TRIPLES && k % 2 == 0) begin : g_sum
         assign bits = g_level[level - 1].g_row[3 * (k / 2)].out
                     ^ g_level[level - 1].g_row[3 * (k / 2) + 1].out

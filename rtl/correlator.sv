@@ -39,7 +39,7 @@ module correlator #(
 
   localparam int STREAMS = 16;
   localparam int GAIN_STAGE = 3;
-  localparam int TERM_STAGE = 8;
+  localparam int TERM_STAGE = 9;
 
   // Ring positions reachable by the free-running pointer are multiples of STEP
   function automatic int common_step(input int lanes);

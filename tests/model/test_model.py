@@ -123,6 +123,42 @@ class ChannelizerTest(unittest.TestCase):
         self.assertEqual((words[1] >> 16) & 0xFFFF, xq[0, 8] & 0xFFFF)
 
 
+class CorrelatorTest(unittest.TestCase):
+
+    @staticmethod
+    def pilot_estimates(grid, cell_id, ssb_index, nco_offset):
+        """Stream 0's Z by (symbol, subcarrier) for an SSB grid sent through a unit channel."""
+        streams = [np.concatenate([stimulus.symbol_samples(grid[l], nco_offset, 1.0, 0.0) for l in range(4)])
+                   for _ in range(model.STREAMS)]
+        signal = np.stack(streams, axis=1)
+        xi = np.round(signal.real).astype(np.int64)
+        xq = np.round(signal.imag).astype(np.int64)
+        bins = LoopTest.bins(xi, xq, nco_offset)
+        trace = []
+        model.correlate_burst(*bins, cell_id, ssb_index, trace)
+        return {(symbol, k): complex(zi[0], zq[0]) for symbol, k, zi, zq in trace if grid[symbol, k] != 0}
+
+    def test_dmrs_and_sss_give_z_in_same_units(self):
+        # Each at the standard's power: b on an SSS subcarrier, b(+/-1 +/-j)/sqrt(2) on a DMRS one
+        cell_id, ssb_index, nco_offset, b = 457, 2, 40, 300
+        dmrs_grid = np.zeros((model.SYMBOLS, nr_reference.SSB_SUBCARRIERS), dtype=np.complex128)
+        sss_grid = np.zeros_like(dmrs_grid)
+        values = iter(nr_reference.dmrs(cell_id, ssb_index))
+        for symbol in (1, 2, 3):
+            for k in nr_reference.dmrs_subcarriers(symbol, cell_id):
+                xi, xq = next(values)
+                dmrs_grid[symbol, k] = b * (xi + 1j * xq) / np.sqrt(2)
+        sync = nr_reference.SYNC_FIRST + np.arange(nr_reference.SEQUENCE_LENGTH)
+        sss_grid[2, sync] = b * np.array(nr_reference.sss(*nr_reference.cell_parts(cell_id)))
+
+        dmrs = self.pilot_estimates(dmrs_grid, cell_id, ssb_index, nco_offset)
+        sss = self.pilot_estimates(sss_grid, cell_id, ssb_index, nco_offset)
+        ratios = [dmrs[(1, k)] / sss[(2, k)] for k in nr_reference.dmrs_subcarriers(1, cell_id) if (2, k) in sss]
+        self.assertEqual(len(ratios), 32)
+        self.assertLess(np.abs(np.abs(ratios) - 1).max(), 0.01)
+        self.assertLess(np.abs(np.angle(ratios)).max(), np.radians(1))
+
+
 class EntryTest(unittest.TestCase):
 
     def test_saturation(self):

@@ -5,7 +5,7 @@ module corr_tb;
   `include "counts.svh"
 
   localparam int STREAMS = 16;
-  localparam int LANE_STAGES = 8;          // corr_lane registers from a pair to its terms
+  localparam int LANE_STAGES = 9;          // corr_lane registers from a pair to its terms
   localparam int KIND_GOOD = 0;
   localparam int KIND_BAD = 1;
   localparam int KIND_GAP = 2;

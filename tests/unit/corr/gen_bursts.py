@@ -89,7 +89,7 @@ def bank_word(k):
 
 def stripped(yi, yq, xi, xq, is_dmrs):
     if is_dmrs:
-        return (yi * xi + yq * xq) >> 1, (yq * xi - yi * xq) >> 1
+        return ((yi * xi + yq * xq) * 181 + 128) >> 8, ((yq * xi - yi * xq) * 181 + 128) >> 8
     return yi * xi, yq * xi
 
 
@@ -182,7 +182,10 @@ def stream_style(rng):
 
 
 def random_bins(rng, cell_id, ssb, quiet=()):
-    """bins[symbol][word][stream]: a channel times the reference on the pilots, noise elsewhere."""
+    """bins[symbol][word][stream]: a channel times the reference on the pilots, noise elsewhere.
+
+    DMRS pilots carry the standard's value (+/-1 +/-j)/sqrt(2), at the power of the PSS and SSS.
+    """
     styles = [stream_style(rng) for _ in range(STREAMS)]
     for s in quiet:
         styles[s] = (300.0, 20.0)
@@ -191,7 +194,8 @@ def random_bins(rng, cell_id, ssb, quiet=()):
               for _ in range(STREAMS)]
     bins = []
     for symbol, pilots in enumerate(pilot_table(cell_id, ssb)):
-        reference = {bank_word(k): (xi, xq) for k, xi, xq, _ in pilots}
+        reference = {bank_word(k): (xi / np.sqrt(2), xq / np.sqrt(2)) if is_dmrs else (xi, xq)
+                     for k, xi, xq, is_dmrs in pilots}
         words = []
         for w in range(WORDS):
             row = []
@@ -224,10 +228,10 @@ RAIL = 32768
 
 
 def pilot_bin(pilot, zi, zq):
-    """The bin that strips to (zi, zq) on this pilot, within the 16-bit range."""
+    """The bin that strips to about (zi, zq) on this pilot, within the 16-bit range."""
     _, xi, xq, is_dmrs = pilot
     if is_dmrs:
-        yi, yq = zi * xi - zq * xq, zi * xq + zq * xi
+        yi, yq = round((zi * xi - zq * xq) / np.sqrt(2)), round((zi * xq + zq * xi) / np.sqrt(2))
     else:
         yi, yq = zi * xi, zq * xi
     return clamp(yi, -32768, 32767), clamp(yq, -32768, 32767)
