@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad pilot-units pilot-units-bad ring-bench cdc-window cdc-window-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -146,6 +146,61 @@ corr-bench-sat-bad: | $(LOGS)
 	grep -q "BENCH FAIL: entry .* error sum is .*, expected ffffff" $(LOGS)/corr_bench_sat_bad.log
 	test -z "$$(grep "BENCH FAIL" $(LOGS)/corr_bench_sat_bad.log | grep -v -e "result word" -e "error sum" -e "errors$$")"
 
+# The correlator's units on the standard's pilot powers. DMRS alone and SSS alone through one
+# channel must give the same estimate, and a clean standard SSB no error sum. The model takes the
+# same bursts and checks.
+pilot-units: | $(LOGS)
+	BUILD=$(abspath $(BUILD))/pilot_units sh tests/unit/corr/pilot_units.sh > $(LOGS)/pilot_units.log 2>&1 || \
+	  (grep "FAIL" $(LOGS)/pilot_units.log; tail -3 $(LOGS)/pilot_units.log; exit 1)
+	grep "^PILOT UNITS PASS" $(LOGS)/pilot_units.log
+	python3 tests/model/test_pilot_units.py
+
+# Passes only when the bench fails every check, and the model test fails, on a copy that halves
+# the DMRS product instead of scaling it by 181/256.
+pilot-units-bad: | $(LOGS)
+	rm -rf $(BUILD)/dmrs_halved
+	mkdir -p $(BUILD)/dmrs_halved/tests/unit
+	cp -r rtl models model $(BUILD)/dmrs_halved/
+	cp -r tests/unit/corr $(BUILD)/dmrs_halved/tests/unit/
+	cp -r tests/model $(BUILD)/dmrs_halved/tests/
+	patch -p1 -s -d $(BUILD)/dmrs_halved < tests/cases/dmrs_halved/dmrs_halved.patch
+	-BUILD=$(abspath $(BUILD))/dmrs_halved/unit sh $(BUILD)/dmrs_halved/tests/unit/corr/pilot_units.sh \
+	  > $(LOGS)/pilot_units_bad.log 2>&1
+	grep "^PILOT UNITS FAIL" $(LOGS)/pilot_units_bad.log
+	test $$(grep -c "^PILOT UNITS FAIL: .* in 16 of 16 streams$$" $(LOGS)/pilot_units_bad.log) -eq 5
+	@if python3 $(BUILD)/dmrs_halved/tests/model/test_pilot_units.py > $(LOGS)/pilot_units_model_bad.log 2>&1; then \
+	  echo "model test passed on tests/cases/dmrs_halved"; exit 1; fi
+	grep -q "^FAILED (failures=1)" $(LOGS)/pilot_units_model_bad.log
+
+# The ring node's unit bench, with packets cut short around the node's answers.
+ring-bench: | $(LOGS)
+	BUILD=$(abspath $(BUILD))/ring_unit sh tests/unit/ring/run.sh > $(LOGS)/ring_bench.log 2>&1 || \
+	  (grep -m 5 "BENCH FAIL\|unexpected" $(LOGS)/ring_bench.log; tail -3 $(LOGS)/ring_bench.log; exit 1)
+	grep -x "BENCH PASS" $(LOGS)/ring_bench.log
+
+# The crossing FIFO's unit bench on a netlist whose flops resolve a change inside their capture
+# window at random, with every reset of one side inside the window of a push or pop edge.
+CDC_WINDOW_RUNS = core_ring ring_core fb_core core_fb
+
+cdc-window: | $(LOGS)
+	$(MAKE) -C tests/unit/cdc BUILD=$(abspath $(BUILD))/cdc_unit cdc_fifo_window > $(LOGS)/cdc_window.log 2>&1 || \
+	  (grep -h -m 3 "^ERROR" $(BUILD)/cdc_unit/cdc_fifo_window/*.log; tail -3 $(LOGS)/cdc_window.log; exit 1)
+	grep -h "^resets inside" $(CDC_WINDOW_RUNS:%=$(BUILD)/cdc_unit/cdc_fifo_window/%.log)
+
+# Passes only when every run of that bench fails on a copy whose FIFO halves take the raw
+# synchronizer output, and pops a word mixed from two pushes.
+cdc-window-bad: | $(LOGS)
+	rm -rf $(BUILD)/fifo_raw_reset
+	mkdir -p $(BUILD)/fifo_raw_reset/tests/unit
+	cp -r rtl $(BUILD)/fifo_raw_reset/
+	cp -r tests/unit/cdc $(BUILD)/fifo_raw_reset/tests/unit/
+	patch -p1 -s -d $(BUILD)/fifo_raw_reset < tests/cases/fifo_raw_reset/raw_reset.patch
+	-$(MAKE) -i -C $(BUILD)/fifo_raw_reset/tests/unit/cdc BUILD=$(abspath $(BUILD))/fifo_raw_reset/unit \
+	  cdc_fifo_window > $(LOGS)/cdc_window_bad.log 2>&1
+	grep -h -m 1 "mixed from pushes" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_raw_reset/unit/cdc_fifo_window/%.log)
+	test $$(grep -l "^BENCH FAIL" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_raw_reset/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
+	test $$(grep -l "mixed from pushes" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_raw_reset/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
+
 # The accumulator's sticky saturation flag proved equal, by induction at 2 to 6 lanes, to the
 # accumulator that saturated in the adding cycle (rtl/corr_accum.sv with the flag patched out).
 accum-equiv: | $(LOGS)
@@ -198,6 +253,11 @@ ci:
 	$(MAKE) corr-bench || failed="$$failed corr_bench"; \
 	$(MAKE) corr-bench-bad || failed="$$failed corr_bench_bad"; \
 	$(MAKE) corr-bench-sat-bad || failed="$$failed corr_bench_sat_bad"; \
+	$(MAKE) pilot-units || failed="$$failed pilot_units"; \
+	$(MAKE) pilot-units-bad || failed="$$failed pilot_units_bad"; \
+	$(MAKE) ring-bench || failed="$$failed ring_bench"; \
+	$(MAKE) cdc-window || failed="$$failed cdc_window"; \
+	$(MAKE) cdc-window-bad || failed="$$failed cdc_window_bad"; \
 	$(MAKE) accum-equiv || failed="$$failed accum_equiv"; \
 	$(MAKE) accum-equiv-bad || failed="$$failed accum_equiv_bad"; \
 	$(MAKE) eco-decision || failed="$$failed eco_decision"; \

@@ -112,7 +112,7 @@
   "plusargs": [
    "+test=workload",
    "+test=single",
-   "+test=rst_core",
+   "+test=rst_core +verilator+rand+reset+2 +verilator+seed+3",
    "+test=rst_fb",
    "+test=rst_ring",
    "+test=early_strobe",
@@ -121,7 +121,7 @@
    "+test=backpressure",
    "+test=ring_meet",
    "+test=bank_lost",
-   "+test=rst_core_ring"
+   "+test=rst_core_ring +verilator+rand+reset+2 +verilator+seed+2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -8,8 +8,11 @@ EVENTS_FB_RESET = (3, 4)
 EVENTS_RING_RESET = (5, 6)
 EVENT_EARLY_STROBE = 7
 EVENT_WU_HELD = 8
+EVENT_CORE_RESET_WU = 9
+EVENT_WU_HELD_FRAMES = 10
 WU_HELD_WINDOWS = 5
 WU_HELD_LOST = 3
+WU_HELD_FRAMES = 3
 STATUS = 0x0002
 
 
@@ -47,7 +50,7 @@ def case_windows(config, frames):
         for ssb_index, start in schedule:
             if start + model.WINDOW_TIMES > frame["length"]:
                 raise ValueError(f"window {number}_{ssb_index} runs past the end of its frame")
-        if frame["event"] in EVENTS_CORE_RESET and len(schedule) > 1:
+        if frame["event"] in EVENTS_CORE_RESET + (EVENT_CORE_RESET_WU,) and len(schedule) > 1:
             raise ValueError(f"frame {number}: a core reset frame must open one window")
         # While wu_ready is held low the loop keeps the first burst, the second
         # waits to be taken and the third keeps its symbol 3 bank, so the
@@ -60,6 +63,18 @@ def case_windows(config, frames):
         if frame["event"] in EVENTS_FB_RESET + (EVENT_EARLY_STROBE,):
             schedule = schedule[:1]
         windows += [(number, ssb_index, start) for ssb_index, start in schedule]
+
+    # Three bursts of one beam and one antenna select under one stall, so the
+    # stall ends before a fourth window could lose its bank
+    for number, frame in enumerate(frames):
+        if frame["event"] != EVENT_WU_HELD_FRAMES:
+            continue
+        held = frames[number:number + WU_HELD_FRAMES]
+        opened = [(n, ssb_index) for n, ssb_index, _ in windows if number <= n < number + WU_HELD_FRAMES]
+        if (len(held) != WU_HELD_FRAMES or len(opened) != WU_HELD_FRAMES or len({s for _, s in opened}) != 1
+                or len({f["ant_sel"] for f in held}) != 1 or any(f["event"] != EVENT_NONE for f in held[1:])):
+            raise ValueError(f"frame {number}: wu_ready held over frames needs {WU_HELD_FRAMES} frames with one "
+                             "window each, of one beam and one antenna select")
     return windows
 
 
@@ -113,8 +128,18 @@ def run_case(case_dir, samples=None, trace_window=None, trace=None):
             entries = model.process_window(xi, xq, monitor.cell_id, monitor.nco_offset, ssb_index,
                                            frame["ant_sel"], stages)
             words = monitor.post(entries, ssb_index, frame["ant_sel"], seq)
-            wu_words += words
             posts.append(entries)
+
+            # The burst's first update waits on the port when rst_core_n falls.
+            # It may go on the next clk_core edge, and the bench also accepts
+            # it lost. The rest of the burst is lost.
+            if event == EVENT_CORE_RESET_WU:
+                wu_words += words[:1]
+                monitor.core_reset()
+                for address, data in config:
+                    monitor.write(address, data)
+                continue
+            wu_words += words
             if tracing:
                 trace.update(stages)
                 trace.update(wu=words, seq=seq, samples=(xi, xq))

@@ -31,9 +31,9 @@ WEIGHT = 0x2000
 
 # SSB 3 of workload falls inside the first window and must be skipped. A target factor sets
 # TARGET to that multiple of the first burst's PB, which makes the boost fall, rise or hold.
-# The bank_lost bins reach about 600 LSB, twice those of the other cases, and a few dozen of
-# its input samples clip at full scale. full_scale sits at -6 dBFS RMS, where 7% of its input
-# samples clip and the decimator saturates on both signs of I and Q.
+# The bank_lost bins reach about 600 LSB, twice those of the other cases. full_scale sits at
+# -6 dBFS RMS, where 6% of its input samples clip and the decimator saturates on both signs of
+# I and Q.
 SETUPS = {
     "workload": dict(cell_id=457, nco_offset=-300, ant_sels=(1,), amplitude=280, snr_db=24,
                      positions={0: FIRST_WINDOW, 1: FIRST_WINDOW + 8768, 2: FIRST_WINDOW + 17536,
@@ -56,7 +56,7 @@ SETUPS = {
                         positions={5: FIRST_WINDOW}, out_of_band_width=40, out_of_band_gain=3.0,
                         gain_mult=420, loop_shift=1, boosts={5: 1},
                         target_factors={5: 3.0}, seed=41),
-    "full_scale": dict(cell_id=721, nco_offset=-150, ant_sels=(3,), amplitude=1400, snr_db=30, gain_range=(0.9, 1.0),
+    "full_scale": dict(cell_id=721, nco_offset=-150, ant_sels=(3,), amplitude=1800, snr_db=30, gain_range=(0.9, 1.0),
                        positions={6: FIRST_WINDOW},
                        gain_mult=20, loop_shift=1, boosts={6: 128},
                        target_factors={6: 0.8}, seed=73, near_limits=True),
@@ -85,7 +85,10 @@ CASES = {
     "single": dict(setup="single", frames=[dict(ant_sel=3, event=0,
                                                 length=FIRST_WINDOW + model.WINDOW_TIMES + SINGLE_IDLE,
                                                 windows={7: window_key("single", 0)})]),
-    "rst_core": dict(setup="reset", frames=reset_frames([(1, 1), (2, 0), (1, 2), (2, 0)], range(4))),
+    # After events 1 and 2 come event 9, and event 10 with three bursts of SSB 4 on antenna select 1.
+    # The second of them takes the window generated for antenna select 2, so that its gains differ.
+    "rst_core": dict(setup="reset", frames=reset_frames([(1, 1), (2, 0), (1, 2), (2, 0), (1, 9), (2, 0),
+                                                         (1, 10), (1, 0), (1, 0)], (0, 1, 2, 3, 0, 1, 0, 1, 2))),
     "rst_fb": dict(setup="reset", frames=reset_frames([(1, 3), (2, 0), (1, 4), (2, 0)], range(4))),
     "rst_ring": dict(setup="reset", frames=reset_frames([(1, 5), (2, 0), (1, 6), (2, 0)], range(4))),
     "early_strobe": dict(setup="reset", frames=reset_frames([(1, 7), (2, 0)], range(2))),

@@ -13,9 +13,18 @@ module ssbm_tb;
   logic clk_dl = 1'b0;
   logic clk_ring = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_fb_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fb_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  // The pins fall before the first clock edge, as at power-up. A run with
+  // +verilator+rand+reset+2 starts every flop at random.
+  initial begin
+    #0.25;
+    rst_core_n = 1'b0;
+    rst_fb_n = 1'b0;
+    rst_ring_n = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -135,7 +144,15 @@ module ssbm_tb;
       core_ring_edges <= core_ring_edges + 1;
   end
 
-  always @(negedge rst_core_n) core_resets = core_resets + 1;
+  real core_fall_time = -1.0;
+  real core_rise_time = -1.0;
+
+  always @(negedge rst_core_n) begin
+    core_resets = core_resets + 1;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_core_n) core_rise_time = $realtime;
 
   // CASE
   string        test_name = "";
@@ -148,6 +165,8 @@ module ssbm_tb;
   logic [127:0] post_value[$];
   logic [31:0]  expect_status = '0;
   int           bursts_total = 0;
+  int           burst_first[$];      // first update of each burst
+  int           burst_size[$];       // 17, or 1 where a core reset cuts the burst
   int           ssb_pos[8];
   logic [31:0]  config_value[int];
   int           frame_first[$];
@@ -179,6 +198,7 @@ module ssbm_tb;
   endfunction
 
   task automatic load_case();
+    int last;
     if (!load_hex("config.hex") || hex_lines.size() == 0) begin
       fail({"cannot read ", case_dir, "config.hex"});
       return;
@@ -219,10 +239,24 @@ module ssbm_tb;
     end
     expect_status = hex_lines[0][31:0];
 
+    // A burst ends with its boost update, or early where a core reset cut it
+    foreach (expect_wu[i]) begin
+      if (i == 0 || expect_wu[i - 1][63] || expect_wu[i][62:60] != expect_wu[i - 1][62:60] ||
+          expect_wu[i][53:50] != expect_wu[i - 1][53:50]) begin
+        burst_first.push_back(i);
+        burst_size.push_back(1);
+      end else begin
+        last = burst_size.pop_back();
+        burst_size.push_back(last + 1);
+      end
+    end
     bursts_total = post_entry.size() / STREAMS;
-    if (post_entry.size() % STREAMS != 0 || expect_wu.size() != UPDATES_PER_BURST * bursts_total) begin
-      fail($sformatf("case holds %0d result entries and %0d updates, not 16 and 17 per burst",
-                     post_entry.size(), expect_wu.size()));
+    foreach (burst_size[i])
+      if (burst_size[i] != UPDATES_PER_BURST && burst_size[i] != 1)
+        fail($sformatf("burst %0d of the case holds %0d updates", i, burst_size[i]));
+    if (post_entry.size() % STREAMS != 0 || burst_first.size() != bursts_total) begin
+      fail($sformatf("case holds %0d result entries and %0d updates in %0d bursts, not 16 entries per burst",
+                     post_entry.size(), expect_wu.size(), burst_first.size()));
       return;
     end
 
@@ -274,6 +308,8 @@ module ssbm_tb;
   int           event_pending = 0;
   bit           wu_held = 1'b0;
   int           held_end_cycle = -1;
+  int           held_windows = 0;     // windows to close before wu_ready returns
+  bit           reset_at_update = 1'b0;
   bit           lost_watch = 1'b0;
   real          window_end_time[$];
   int           window_end_beam[$];
@@ -289,9 +325,12 @@ module ssbm_tb;
     slot = 0;
     window_open = 1'b0;
     event_cycle = -1;
-    wu_held = frame_event(frame) == EVENT_WU_HELD;
+    if (frame_event(frame) == EVENT_WU_HELD_FRAMES)
+      held_windows = WU_HELD_FRAMES;
+    reset_at_update = frame_event(frame) == EVENT_CORE_RESET_WU;
+    wu_held = frame_event(frame) == EVENT_WU_HELD || reset_at_update || held_windows != 0;
     held_end_cycle = -1;
-    if (wu_held)
+    if (frame_event(frame) == EVENT_WU_HELD)
       held_end_cycle = 2 * (window_start[frame_first[frame] + frame_windows[frame] - 1] - HELD_RELEASE_LEAD);
     if (frame_event(frame) != 0 && frame_windows[frame] != 0)
       event_cycle = 2 * (window_start[frame_first[frame]] + EVENT_DELAY);
@@ -361,6 +400,10 @@ module ssbm_tb;
         window_end_time.push_back($realtime + FB_HALF);
         window_end_beam.push_back(window_index[window]);
         windows_ended = windows_ended + 1;
+        if (held_windows != 0) begin
+          held_windows = held_windows - 1;
+          wu_held = held_windows != 0;
+        end
       end
     end
     frame_cycle = frame_cycle + 1;
@@ -409,7 +452,7 @@ module ssbm_tb;
   bit          valid_before = 1'b0;
   bit          ready_before = 1'b0;
   logic [63:0] data_before = '0;
-  int          core_low_samples = 0;
+  int          reset_edges = 0;      // clk_core edges with rst_core_n low since it fell
   int unsigned core_resets_seen = 0;
   int          since_core_reset = 0;
   int          stall_left = 0;
@@ -439,12 +482,19 @@ module ssbm_tb;
     return 1'b1;
   endfunction
 
+  function automatic int burst_of(input int update);
+    int burst = 0;
+    while (burst + 1 < burst_first.size() && burst_first[burst + 1] <= update)
+      burst = burst + 1;
+    return burst;
+  endfunction
+
   // The bench cannot see the result SRAM, so the post is timed up to the
   // burst's first wu_valid, which follows it. The figure is an upper bound.
   function automatic void time_post(input int burst, input real valid_time);
     int  beam;
     int  cycles;
-    beam = int'(expect_wu[UPDATES_PER_BURST * burst][62:60]);
+    beam = int'(expect_wu[burst_first[burst]][62:60]);
     for (int i = window_end_time.size() - 1; i >= 0; i--) begin
       if (window_end_beam[i] == beam && window_end_time[i] < valid_time) begin
         cycles = int'($ceil((valid_time - window_end_time[i]) / core_period - 0.001));
@@ -455,19 +505,43 @@ module ssbm_tb;
     end
   endfunction
 
+  // Inside the core's reset, wu_valid is low from the first clk_core edge
+  // after rst_core_n falls. The update that waited on the port may go on that
+  // edge, and none on a later one. An edge in the same time step as the fall
+  // counts as before it.
+  task automatic check_reset_edge();
+    real edge_time;
+    edge_time = $realtime - core_period / 2.0;
+    if (core_fall_time >= 0.0 && core_fall_time < edge_time - 0.0005 &&
+        (core_rise_time < core_fall_time || core_rise_time > edge_time + 0.0005))
+      reset_edges = reset_edges + 1;
+    else
+      reset_edges = 0;
+    if (reset_edges >= 2 && valid_before && ready_before)
+      fail($sformatf("wu update %016h transferred on clk_core edge %0d after rst_core_n fell",
+                     data_before, reset_edges));
+    if (reset_edges >= 1 && wu_valid)
+      fail($sformatf("wu_valid high after clk_core edge %0d after rst_core_n fell, wu_data %016h",
+                     reset_edges, wu_data));
+  endtask
+
   always @(negedge clk_core) begin
     bit ready;
     ready = next_ready();
     wu_ready = ready;
+    check_reset_edge();
     if (wu_on) begin
-      if (valid_before && !ready_before && since_core_reset >= 8)
+      if (valid_before && !ready_before && since_core_reset >= 8 && core_resets == core_resets_seen)
         assert (wu_valid && wu_data == data_before)
           else fail($sformatf("wu_valid or wu_data changed before wu_ready (held %016h)", data_before));
-      if (core_low_samples >= 4)
-        assert (!wu_valid)
-          else fail("wu_valid high while rst_core_n is low");
 
-      if (wu_valid && bursts_seen < bursts_total && wu_count == UPDATES_PER_BURST * bursts_seen) begin
+      if (wu_valid && reset_at_update && event_pending == 0 && bursts_seen < bursts_total &&
+          wu_count == burst_first[bursts_seen]) begin
+        reset_at_update = 1'b0;
+        event_pending = EVENT_CORE_RESET_WU;
+      end
+
+      if (wu_valid && bursts_seen < bursts_total && wu_count == burst_first[bursts_seen]) begin
         time_post(bursts_seen, $realtime - core_period / 2.0);
         bursts_seen = bursts_seen + 1;
         if (weight_meet_run && bursts_seen == bursts_total)
@@ -479,14 +553,13 @@ module ssbm_tb;
           fail($sformatf("wu update %016h beyond the %0d expected", wu_data, expect_wu.size()));
         else if (wu_data != expect_wu[wu_count])
           fail($sformatf("wu update %0d (burst %0d): %016h, expected %016h",
-                         wu_count, wu_count / UPDATES_PER_BURST, wu_data, expect_wu[wu_count]));
+                         wu_count, burst_of(wu_count), wu_data, expect_wu[wu_count]));
         wu_count = wu_count + 1;
       end
     end
     valid_before = wu_valid;
     ready_before = ready;
     data_before = wu_data;
-    core_low_samples = rst_core_n ? 0 : core_low_samples + 1;
     if (!rst_core_n || core_resets != core_resets_seen)
       since_core_reset = 0;
     else if (since_core_reset < 8)
@@ -686,7 +759,7 @@ module ssbm_tb;
 
   task automatic check_bursts();
     for (int burst = 0; burst < bursts_total; burst++) begin
-      while (wu_count < UPDATES_PER_BURST * (burst + 1))
+      while (wu_count < burst_first[burst] + burst_size[burst])
         @(negedge clk_ring);
       for (int s = 0; s < STREAMS; s++)
         for (int word = 0; word < 4; word++)
@@ -735,10 +808,10 @@ module ssbm_tb;
     int burst;
     int step = 0;
     while (wu_count < expect_wu.size()) begin
-      burst = wu_count / UPDATES_PER_BURST;
+      burst = burst_of(wu_count);
       if (initial_done && windows_ended > burst) begin
         read_result(int'(post_entry[STREAMS * burst + step % STREAMS]), (step / STREAMS) % 4);
-        read_weight(update_entry(UPDATES_PER_BURST * burst + step % STREAMS));
+        read_weight(update_entry(burst_first[burst] + step % STREAMS));
         step = step + 1;
       end else begin
         @(negedge clk_ring);
@@ -759,7 +832,7 @@ module ssbm_tb;
   task automatic weight_meet();
     int first;
     int entry;
-    first = UPDATES_PER_BURST * (bursts_total - 1);
+    first = burst_first[bursts_total - 1];
     while (bursts_seen != bursts_total)
       @(negedge clk_ring);
     for (int s = 0; s < STREAMS; s++) begin
@@ -785,7 +858,7 @@ module ssbm_tb;
   task automatic check_meet_weights();
     int first;
     int entry;
-    first = UPDATES_PER_BURST * (bursts_total - 1);
+    first = burst_first[bursts_total - 1];
     for (int s = 0; s < STREAMS; s++) begin
       entry = update_entry(first + s);
       read_expect(ADDR_WEIGHT + 16'(entry), STATUS_DONE, final_weight(entry), "WEIGHT after the loop");
@@ -1086,6 +1159,38 @@ module ssbm_tb;
     request_reset_done = 1'b1;
   endtask
 
+  // CORE RESET AT A WAITING UPDATE
+  // wu_ready is low from the strobe, so the burst's first update waits on the
+  // port. rst_core_n falls a quarter period after a rising clk_core edge, and
+  // wu_ready is 1 from the next edge on. That edge may take the waiting
+  // update, and the rest of the burst is lost.
+  localparam real UPDATE_RESET_NS = 500.0;
+
+  task automatic update_reset_event();
+    int first;
+    first = burst_first[bursts_seen - 1];
+    config_pending = 1'b1;
+    posted_base = bursts_seen;
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    wu_held = 1'b0;
+    $display("NOTE %0.3f ns: rst_core_n low for %0.0f ns with update %016h waiting", $realtime,
+             UPDATE_RESET_NS, data_before);
+    #(UPDATE_RESET_NS);
+    rst_core_n = 1'b1;
+    if (wu_count == first) begin
+      wu_count = first + 1;
+      $display("NOTE the waiting update was lost in the reset");
+    end else begin
+      $display("NOTE the waiting update went on the first clk_core edge after the fall");
+    end
+    @(negedge clk_ring);
+    while (core_ring_edges < 7)
+      @(negedge clk_ring);
+    restore_config();
+  endtask
+
   initial begin
     int kind;
     forever begin
@@ -1101,7 +1206,8 @@ module ssbm_tb;
         3: fb_reset_event(1.0);
         4: fb_reset_event(500.0);
         5: ring_reset_event(1.0);
-        default: ring_reset_event(500.0);
+        6: ring_reset_event(500.0);
+        default: update_reset_event();
       endcase
       ring.release_ring();
     end
@@ -1142,6 +1248,7 @@ module ssbm_tb;
     rst_fb_n = 1'b1;
     rst_ring_n = 1'b1;
     ring.idle(20);
+    ring.cut_around_answer(32'h100);
 
     if (test_name == "single")
       check_registers();
@@ -1212,8 +1319,8 @@ module ssbm_tb;
     write_expect(ADDR_POSTED, 32'h0, STATUS_DONE, "POSTED");
     read_expect(ADDR_POSTED, STATUS_DONE, 32'h0, "POSTED after a write");
 
-    $display("NOTE %0d updates in %0d bursts, %0d ring requests, %0d passing packets, %0d passing bytes held",
-             wu_count, bursts_total, ring.requests, ring.foreign_packets, ring.held_bytes);
+    $display("NOTE %0d updates in %0d bursts, %0d ring requests, %0d passing packets (%0d cut short), %0d passing bytes held",
+             wu_count, bursts_total, ring.requests, ring.foreign_packets, ring.cut_packets, ring.held_bytes);
     if (test_name == "workload" || test_name == "single") begin
       if (post_worst < 0)
         fail("no burst to time");

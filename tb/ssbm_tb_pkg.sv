@@ -35,6 +35,9 @@ package ssbm_tb_pkg;
   localparam int STREAMS = 16;
   localparam int UPDATES_PER_BURST = 17;
   localparam int EVENT_WU_HELD = 8;
+  localparam int EVENT_CORE_RESET_WU = 9;
+  localparam int EVENT_WU_HELD_FRAMES = 10;
+  localparam int WU_HELD_FRAMES = 3;     // windows that close before wu_ready returns
   localparam int HELD_LOST_SLOT = 3;     // the window of a held frame that finds no free bank
   localparam int HELD_RELEASE_LEAD = 80; // sample times from wu_ready's return to the last window
 

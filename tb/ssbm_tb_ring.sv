@@ -14,6 +14,7 @@ module ssbm_tb_ring (
   typedef struct packed {
     logic [7:0]  value;
     int unsigned index;
+    bit          cut_end;   // last byte of a packet cut short
   } ring_byte_t;
 
   // MASTER STATE
@@ -29,6 +30,8 @@ module ssbm_tb_ring (
   int unsigned requests = 0;
   int unsigned foreign_packets = 0;
   int unsigned held_bytes = 0;
+  int unsigned cut_packets = 0;
+  bit          cut_driven = 1'b0;
 
   // MONITOR STATE
   int unsigned ring_edge = 0;
@@ -45,6 +48,8 @@ module ssbm_tb_ring (
   logic [7:0]  out_bytes[6];
   int unsigned last_foreign_out = 0;
   int unsigned last_response_out = 0;
+  bit          last_out_cut = 1'b0;
+  bit          gap_due = 1'b0;
 
   initial begin
     ring_in_data = '0;
@@ -63,6 +68,7 @@ module ssbm_tb_ring (
     if (!rst_ring_n || ring_resets != in_resets_handled) begin
       in_resets_handled = ring_resets;
       in_left = 0;
+      cut_driven = 1'b0;
       passing.delete();
     end else begin
       watch_input();
@@ -77,6 +83,8 @@ module ssbm_tb_ring (
       out_resets_handled = ring_resets;
       out_left = 0;
       out_own = 1'b0;
+      gap_due = 1'b0;
+      last_out_cut = 1'b0;
       outstanding = 1'b0;
       passing.delete();
     end else begin
@@ -92,15 +100,27 @@ module ssbm_tb_ring (
         in_foreign = ring_in_data[7] || ring_in_data[5:0] != NODE;
       end
       if (in_foreign)
-        passing.push_back('{value: ring_in_data, index: ring_edge});
+        passing.push_back('{value: ring_in_data, index: ring_edge, cut_end: 1'b0});
       in_left = in_left - 1;
     end else if (in_left != 0) begin
-      fail("bench drove a gap inside a ring_in packet");
+      if (!cut_driven)
+        fail("bench drove a gap inside a ring_in packet");
+      if (in_foreign && passing.size() != 0)
+        passing[passing.size() - 1].cut_end = 1'b1;
+      cut_driven = 1'b0;
+      in_left = 0;
     end
   endtask
 
+  // The next node frames packets by the same gap rule, so a packet cut short
+  // upstream must leave followed by an idle cycle.
   task automatic watch_output();
+    bit cut_end;
     if (ring_out_valid) begin
+      if (gap_due)
+        fail($sformatf("ring_out byte %02h straight after a packet cut short, which the next node would join to it",
+                       ring_out_data));
+      gap_due = 1'b0;
       if (out_left == 0) begin
         out_left = packet_length(ring_out_data);
         out_own = ring_out_data[7] && ring_out_data[5:0] == NODE;
@@ -111,22 +131,30 @@ module ssbm_tb_ring (
         out_count = out_count + 1;
         last_response_out = ring_edge + 1;
       end else begin
-        check_passing(ring_out_data, ring_edge + 1);
+        check_passing(ring_out_data, ring_edge + 1, cut_end);
+        if (cut_end) begin
+          out_left = 1;
+          gap_due = 1'b1;
+        end
       end
       out_left = out_left - 1;
       if (out_left == 0 && out_own)
         take_response();
-    end else if (out_left != 0) begin
-      fail("ring_out_valid fell inside a packet");
+    end else begin
+      gap_due = 1'b0;
+      if (out_left != 0)
+        fail("ring_out_valid fell inside a packet");
     end
   endtask
 
   // A passing byte with no earlier byte still queued in the node leaves
   // exactly two cycles after it arrived, unless a response went out first.
-  task automatic check_passing(input logic [7:0] value, input int unsigned index);
+  // The idle cycle after a cut packet counts as a queued byte.
+  task automatic check_passing(input logic [7:0] value, input int unsigned index, output bit cut_end);
     ring_byte_t  sent;
     int unsigned due;
     bit          queued;
+    cut_end = 1'b0;
     if (passing.size() == 0) begin
       fail($sformatf("ring_out carries byte %02h that was never sent to the node", value));
       return;
@@ -134,8 +162,9 @@ module ssbm_tb_ring (
     sent = passing.pop_front();
     if (value != sent.value)
       fail($sformatf("passing byte %02h came out as %02h (changed or reordered)", sent.value, value));
+    cut_end = sent.cut_end;
     due = sent.index + 2;
-    queued = last_foreign_out + 1 > due;
+    queued = last_foreign_out + 1 + int'(last_out_cut) > due;
     if (index < due)
       fail($sformatf("passing byte %02h came out after %0d cycles", value, index - sent.index));
     if (!queued && index != due && !(last_response_out >= due && last_response_out < index))
@@ -143,6 +172,7 @@ module ssbm_tb_ring (
     if (index != due)
       held_bytes = held_bytes + 1;
     last_foreign_out = index;
+    last_out_cut = cut_end;
   endtask
 
   task automatic take_response();
@@ -203,15 +233,26 @@ module ssbm_tb_ring (
     end
   endfunction
 
-  // Sends a request and leaves it outstanding.
-  task automatic launch(input bit write, input logic [15:0] address, input logic [31:0] data);
-    logic [7:0] bytes[$];
-    request_bytes(write, address, data, bytes);
+  function automatic void expect_response(input bit write);
     outstanding = 1'b1;
     outstanding_write = write;
     response_ready = 1'b0;
     foreign_budget = 8;
     requests = requests + 1;
+  endfunction
+
+  // Sends a request and leaves it outstanding.
+  task automatic launch(input bit write, input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] bytes[$];
+    request_bytes(write, address, data, bytes);
+    expect_response(write);
+    send_packet(bytes);
+  endtask
+
+  // The first bytes of a packet, ended by a gap
+  task automatic send_cut(input logic [7:0] bytes[$]);
+    cut_driven = 1'b1;
+    cut_packets = cut_packets + 1;
     send_packet(bytes);
   endtask
 
@@ -259,8 +300,8 @@ module ssbm_tb_ring (
     end
   endtask
 
-  // A request or response of another node. Within a wait for our own answer
-  // the master keeps to the 8-byte limit.
+  // A request or response of another node, one in four cut short. Within a
+  // wait for our own answer the master keeps to the 8-byte limit.
   task automatic send_foreign(input bit bounded);
     logic [7:0] bytes[$];
     logic [7:0] header;
@@ -269,13 +310,52 @@ module ssbm_tb_ring (
       header = 8'($urandom);
       length = packet_length(header);
     end while (header[5:0] == NODE || (bounded && length > foreign_budget));
+    if ($urandom_range(0, 3) == 0)
+      length = $urandom_range(1, length - 1);
     bytes.push_back(header);
     repeat (length - 1) bytes.push_back(8'($urandom));
     if (bounded)
       foreign_budget = foreign_budget - length;
     foreign_packets = foreign_packets + 1;
-    send_packet(bytes);
+    if (length < packet_length(header))
+      send_cut(bytes);
+    else
+      send_packet(bytes);
     idle($urandom_range(0, 2));
+  endtask
+
+  // CUT PACKETS AROUND AN ANSWER
+  // A read of GAIN_MULT, then a write header to node 5 cut after two bytes,
+  // one idle cycle and a read request to node 7. The cut packet follows the
+  // read after 0 to 12 idle cycles, so that it meets the answer on its way
+  // out and also waits in the buffer behind it.
+  task automatic cut_around_answer(input logic [31:0] gain_mult);
+    logic [7:0]  request[$];
+    logic [7:0]  cut[$];
+    logic [7:0]  other[$];
+    logic [7:0]  status;
+    logic [31:0] data;
+    for (int gap = 0; gap <= 12; gap++) begin
+      acquire(1'b1);
+      wait_passed();
+      request.delete();
+      request_bytes(1'b0, ADDR_GAIN_MULT, 32'h0, request);
+      expect_response(1'b0);
+      send_packet(request);
+      idle(gap);
+      cut = '{8'h45, 8'h12};
+      send_cut(cut);
+      idle(1);
+      other = '{8'h07, 8'h79, 8'h6f};
+      send_packet(other);
+      foreign_packets = foreign_packets + 2;
+      collect(status, data, 1'b0);
+      if (status != STATUS_DONE || data != gain_mult)
+        fail($sformatf("read of GAIN_MULT with a cut packet %0d idle cycles behind it: status %02h data %08h",
+                       gap, status, data));
+      wait_passed();
+      release_ring();
+    end
   endtask
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,

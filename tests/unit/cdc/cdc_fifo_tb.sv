@@ -18,10 +18,8 @@ module cdc_fifo_tb;
   logic             rclk = 1'b0;
   logic             wrst_n = 1'b0;
   logic             rrst_n = 1'b0;
-  logic             wrst;
-  logic             rrst;
   logic             push = 1'b0;
-  logic [WIDTH-1:0] wdata = '0;
+  logic [WIDTH-1:0] wdata;
   logic             wready;
   logic             wside_busy;
   logic             wside_held;
@@ -32,25 +30,9 @@ module cdc_fifo_tb;
   logic             rside_busy;
   logic             rside_held;
 
-  rst_sync u_wrst_sync (
-    .clk         (wclk),
-    .rst_n_async (wrst_n),
-    .scan_mode   (1'b0),
-    .rst         (wrst)
-  );
-
-  rst_sync u_rrst_sync (
-    .clk         (rclk),
-    .rst_n_async (rrst_n),
-    .scan_mode   (1'b0),
-    .rst         (rrst)
-  );
-
-  cdc_fifo #(
-    .WIDTH (WIDTH)
-  ) dut (
+  cdc_fifo_unit dut (
     .wclk       (wclk),
-    .wrst       (wrst),
+    .wrst_n     (wrst_n),
     .push       (push),
     .wdata      (wdata),
     .wready     (wready),
@@ -58,13 +40,19 @@ module cdc_fifo_tb;
     .wside_held (wside_held),
     .released_w (released_w),
     .rclk       (rclk),
-    .rrst       (rrst),
+    .rrst_n     (rrst_n),
     .pop        (pop),
     .rvalid     (rvalid),
     .rdata      (rdata),
     .rside_busy (rside_busy),
     .rside_held (rside_held)
   );
+
+  // Word n is n times an odd constant, so two words of one slot differ in
+  // about half their bits and a word mixed from both matches neither.
+  int unsigned word_count = 0;
+
+  assign wdata = WIDTH'(word_count * 32'h9e3779b1);
 
   // SCOREBOARD
   // Every accepted word waits here. A reset marks all waiting words as
@@ -94,6 +82,27 @@ module cdc_fifo_tb;
     end
   endfunction
 
+  // The last pushes, to name the two that an unknown word was mixed from
+  logic [WIDTH-1:0] recent[$];
+
+  function automatic string origin(input logic [WIDTH-1:0] value);
+    logic [WIDTH-1:0] agree;
+    foreach (recent[i]) begin
+      if (value == recent[i]) begin
+        return ", taken before";
+      end
+    end
+    foreach (recent[i]) begin
+      for (int j = i + 1; j < recent.size(); j++) begin
+        agree = ~(recent[i] ^ recent[j]);
+        if ((value & agree) == (recent[i] & agree)) begin
+          return $sformatf(", mixed from pushes %h and %h", recent[i], recent[j]);
+        end
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void drop_doomed();
     entry_t kept[$];
     foreach (expected[i]) begin
@@ -118,33 +127,56 @@ module cdc_fifo_tb;
   end
 
   // Each half period varies by up to 2%, so the two clocks drift through
-  // every phase relation.
+  // every phase relation. The time of each clock's next rise is kept for the
+  // resets that must fall just before it.
+  realtime wrise_at = 0.0;
+  realtime rrise_at = 0.0;
+
   initial begin
+    realtime half;
     #0.1;
     forever begin
-      #(wperiod_ps * (1000 + $urandom_range(20)) / 2000000.0);
+      half = wperiod_ps * (1000 + $urandom_range(20)) / 2000000.0;
+      if (!wclk) begin
+        wrise_at = $realtime + half;
+      end
+      #(half);
       wclk = ~wclk;
     end
   end
 
   initial begin
+    realtime half;
     #0.37;
     forever begin
-      #(rperiod_ps * (1000 + $urandom_range(20)) / 2000000.0);
+      half = rperiod_ps * (1000 + $urandom_range(20)) / 2000000.0;
+      if (!rclk) begin
+        rrise_at = $realtime + half;
+      end
+      #(half);
       rclk = ~rclk;
     end
   end
 
   // WRITER
+  // A push on the edge that a write reset races may arrive whole or not at
+  // all, so it waits as a doomed word whatever wready showed.
+  bit race_push = 1'b0;
+
   always @(posedge wclk) begin
-    if (push && wready) begin
-      expected.push_back('{value: wdata, doomed: 1'b0});
+    if (push && (wready || race_push)) begin
+      expected.push_back('{value: wdata, doomed: race_push});
+      recent.push_back(wdata);
+      if (recent.size() > 8) begin
+        void'(recent.pop_front());
+      end
       pushed++;
       if (wheld_last) begin
         first_cycle_pushes++;
       end
-      wdata <= wdata + 1;
+      word_count <= word_count + 1;
     end
+    race_push = 1'b0;
     if (wside_held && !wheld_last) begin
       doom_all();
     end
@@ -165,7 +197,7 @@ module cdc_fifo_tb;
       end
       while (expected.size() > 0 && expected[0].value != rdata) begin
         if (!expected[0].doomed) begin
-          $display("ERROR word %0d lost without a reset, %0d popped at %t", expected[0].value, rdata, $time);
+          $display("ERROR word %h lost without a reset, %h popped at %t", expected[0].value, rdata, $time);
           errors++;
         end else begin
           doomed_lost++;
@@ -173,7 +205,7 @@ module cdc_fifo_tb;
         void'(expected.pop_front());
       end
       if (expected.size() == 0) begin
-        $display("ERROR stale or unknown word %0d popped at %t", rdata, $time);
+        $display("ERROR stale or unknown word %h popped at %t%s", rdata, $time, origin(rdata));
         errors++;
       end else begin
         void'(expected.pop_front());
@@ -207,6 +239,51 @@ module cdc_fifo_tb;
     endcase
   endfunction
 
+  // RESETS INSIDE THE CAPTURE WINDOW
+  // With the window model built in, the reset of one side falls inside the
+  // capture window of an edge of its own clock at which a push or a pop is
+  // due, so that every flop which takes it resolves on its own.
+  int races_w = 0;
+  int races_r = 0;
+
+`ifdef WINDOW_FLOPS
+  // Between 10% and 90% of the window before the edge
+  function automatic realtime window_offset();
+    return capture_window::APERTURE * (100 + $urandom_range(800)) / 1000.0;
+  endfunction
+`endif
+
+  // Each waits 1 ps after the falling edge, by which time the clock loop has
+  // set the next rise.
+  task automatic before_push_edge();
+`ifdef WINDOW_FLOPS
+    for (int n = 0; n < 64; n++) begin
+      @(negedge wclk);
+      #0.001;
+      if (push && wready) begin
+        #(wrise_at - $realtime - window_offset());
+        race_push = 1'b1;
+        races_w++;
+        return;
+      end
+    end
+`endif
+  endtask
+
+  task automatic before_pop_edge();
+`ifdef WINDOW_FLOPS
+    for (int n = 0; n < 64; n++) begin
+      @(negedge rclk);
+      #0.001;
+      if (pop && rvalid) begin
+        #(rrise_at - $realtime - window_offset());
+        races_r++;
+        return;
+      end
+    end
+`endif
+  endtask
+
   initial begin
     int gap_ns;
     int length_ps;
@@ -219,11 +296,13 @@ module cdc_fifo_tb;
       #(gap_ns);
       length_ps = pulse_ps();
       if ($urandom_range(1) == 0) begin
+        before_push_edge();
         wrst_n = 1'b0;
         resets_w++;
         #(length_ps / 1000.0);
         wrst_n = 1'b1;
       end else begin
+        before_pop_edge();
         rrst_n = 1'b0;
         resets_r++;
         #(length_ps / 1000.0);
@@ -244,7 +323,7 @@ module cdc_fifo_tb;
     #15000;
     foreach (expected[i]) begin
       if (!expected[i].doomed) begin
-        $display("ERROR word %0d never arrived", expected[i].value);
+        $display("ERROR word %h never arrived", expected[i].value);
         errors++;
       end
     end
@@ -255,6 +334,14 @@ module cdc_fifo_tb;
       $display("ERROR too little traffic or too few resets");
       errors++;
     end
+`ifdef WINDOW_FLOPS
+    $display("resets inside a capture window: write side %0d at a push, read side %0d at a pop", races_w, races_r);
+    $display("flop bits that resolved to the old value: %0d", capture_window::hits);
+    if (races_w < 10 || races_r < 10 || capture_window::hits == 0) begin
+      $display("ERROR too few resets inside a capture window");
+      errors++;
+    end
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
