@@ -448,3 +448,76 @@ release run's routed database.
      - Run P15 (``runs/p14_p15_eco_setup_repair.rst``): repair +40.7 ps,
        sign-off +40.8 ps, lvs and routing pass. Resized and new cells are
        still timed on estimated wires; P15 lost nothing to that.
+
+Faults found in release 1.1
+===========================
+
+Five faults were found in release 1.1 by working cases through the
+interface and the specification. Each is mended in the RTL together with
+the documents, and each has a test that fails on release 1.1's RTL and
+passes on the mended one. The mended design takes a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``wu_valid`` stayed high for one clk_core edge after rst_core_n fell,
+       so an update waiting on the port went on that edge with the core in
+       reset. At power-up with the pin low the port could show a random
+       update at the first edge. The wu port took the registered domain
+       reset, one edge after the synchronizer.
+     - serious
+     - ``wu_data``, ``wu_valid``, ``ring_out_data`` and ``ring_out_valid``
+       pass a clamp with their domain's ``rst_sync`` output, which is
+       asserted with the pin. No port register takes the raw reset. The
+       constraints bound the clamp paths with a written reason.
+     - The bench's wu monitor in every run, the ``rst_core`` run's event 9
+       (a reset while an update waits) and the random power-up state of
+       ``rst_core`` and ``rst_core_ring``.
+   * - F2
+     - A DMRS pilot sent at the standard's power gave ``Z`` at 0.707 of a
+       PSS or SSS pilot, because the specification halved ``Y * conj(X)``
+       instead of scaling it by 1/sqrt(2). Each SSS and DMRS join in
+       symbol 2 added about 0.09 ``|Z|^2`` to ``E``. The stimulus sent the
+       DMRS 3 dB hot and hid it.
+     - serious
+     - ``Z = (181 * Y * conj(X) + 2^7) >>> 8`` for DMRS in the
+       specification, the model and the lane, which is nine stages deep.
+       The stimulus sends DMRS and PBCH data at the standard's power.
+     - ``make pilot-units`` in CI (DMRS alone against SSS alone through one
+       channel, and a clean standard SSB with ``E`` = 0), seen to fail on
+       ``dmrs_halved``. Every bench run against the model.
+   * - F3
+     - Under a wu stall the next post of the same beam and antenna select
+       overwrote result entries that the loop unit had not yet read, so
+       updates 4 to 15 of one burst carried the next burst's gains.
+     - serious
+     - The loop unit reads the burst's 16 entries into a gain store before
+       it takes the burst. The back-pressure rule is unchanged.
+     - The ``rst_core`` run's event 10 (three windows of one beam under one
+       stall).
+   * - F4
+     - A ring packet cut short upstream left the node with its answer or
+       the next packet straight behind it, and the next node took the two
+       as one packet.
+     - serious
+     - The pass-through queue keeps each byte's last-byte flag, and the
+       node leaves one idle cycle after a packet cut short.
+     - The bench's ring framing monitor, the cut packets in every run's
+       background traffic and the ring unit bench (``make ring-bench`` in
+       CI).
+   * - F5
+     - A reset rising inside the capture window of a push edge could reach
+       the pointer, the word enables and the request of a crossing FIFO
+       half on different edges, and the other side could take a mixed word.
+     - serious
+     - Each FIFO half registers its reset once, and only that register
+       takes the synchronizer's output.
+     - ``make cdc-window`` in CI (flops that resolve a change inside their
+       capture window at random), seen to fail on ``fifo_raw_reset``.

@@ -8,8 +8,10 @@ The function behind it is in ``doc/plan.rst``.
 Ports
 =====
 
-Every input is registered next to its pin and every output comes straight
-from a register, with only a port buffer in between. Port delays count from
+Every input is registered next to its pin and every output comes from a
+register through a port buffer. ``wu_data``, ``wu_valid``, ``ring_out_data``
+and ``ring_out_valid`` also pass a gate that holds them low while their
+domain's synchronized reset is asserted. Port delays count from
 the mean clock arrival at the port registers.
 
 ==================  ===  =====  ========  ==========  =====================================
@@ -71,7 +73,7 @@ unchanged until the transfer. ``wu_ready`` goes into a skid register, so no
 output depends on it in the same cycle. Updates are never dropped or
 repeated. While the core is in reset ``wu_valid`` is low and an update that
 was not yet transferred is lost. ``wu_data`` is 0 from every clk_core reset
-until the first transfer.
+until ``wu_valid`` first rises.
 
 A burst gives 16 antenna updates, in stream order, then one boost update.
 
@@ -139,9 +141,16 @@ buffer, and bytes are never reordered within the ring stream.
 
 The ring master keeps at most one request to this node outstanding, and
 sends no more than 8 bytes of other traffic while it waits for the answer.
-Requests are executed in order. A second request to this node that arrives
-while one is outstanding is dropped. A gap in ``ring_in_valid`` ends a
-packet, and a request cut short is never executed.
+Requests are executed in order. The node judges a request by its last byte:
+a second request to this node whose last byte is on ``ring_in_data`` three or
+more clk_ring cycles before the last byte of the first request's answer is on
+``ring_out_data`` is dropped, and one that ends later is executed and
+answered. With 0 to 2 idle cycles between a read of ``ID`` and a 7-byte
+write, for example, the write is dropped, and with 3 it is executed. Packets
+may follow each other with no gap, and the node sends its answer straight
+after a whole forwarded packet. A gap in ``ring_in_valid`` ends a
+packet, and a request cut short is never executed. A packet cut short leaves
+the node followed by at least one idle cycle.
 
 =======  ================================================================================
 Status   Meaning
@@ -167,9 +176,14 @@ the other resets are high.
 Reset rises     From then on
 ==============  ===============================================================
 rst_ring_n      A packet whose header arrives on the 8th clk_ring edge or later
-                is taken and answered. Bytes before that are dropped.
+                is taken and answered. Bytes before that are dropped. A
+                request that the register file had popped before the reset
+                runs to its end, and is not answered.
+                A request taken after the reset is answered only once that
+                one has ended.
 rst_core_n      A request whose header arrives on the 8th clk_ring edge or later
-                is executed. Earlier ones are answered with status 0x01.
+                is executed. Earlier ones are executed or answered with
+                status 0x01.
                 Registers hold their defaults, so the monitor is disabled
                 until CONTROL is written.
 rst_fb_n        A strobe on the 64th clk_fb edge or later is accepted, and
@@ -178,7 +192,9 @@ rst_fb_n        A strobe on the 64th clk_fb edge or later is accepted, and
 
 When a reset pin falls, the outputs of its domain go low at that domain's
 next clock edge or earlier (``ring_out_valid`` for rst_ring_n, ``wu_valid``
-for rst_core_n). A ring request that is inside the core when rst_core_n falls
+for rst_core_n). ``wu_data``, ``wu_valid``, ``ring_out_data`` and
+``ring_out_valid`` go low without waiting for an edge, also at power-up with
+the pin low before the first edge. A ring request that is inside the core when rst_core_n falls
 gets exactly one answer, either its normal one or status 0x01. In that case
 status 0x01 does not mean that nothing was written: a WEIGHT write may already
 have reached the SRAM, whose contents are kept across a core reset, so software
@@ -194,7 +210,8 @@ writes. A clk_core reset returns every register to its default.
 Address   Name          Kind  Default     Function
 ========  ============  ====  ==========  ==========================================
 0x0000    ID            RO    0x55B00001  block identifier
-0x0001    CONTROL       RW    0           [0] ENABLE: windows may open
+0x0001    CONTROL       RW    0           [0] ENABLE: windows may open, and a
+                                            window already open finishes and posts
 0x0002    STATUS        W1C   0           [0] BURST_LOST, sticky
 0x0003    BAD_WINDOWS   RC    0           [15:0] bad windows dropped, saturating
 0x0004    POSTED        RC    0           [15:0] bursts posted, wrapping
@@ -221,8 +238,9 @@ to 511, and a write replaces both the expected and the calibration weight.
 no free bank.
 
 Settings changes (``CONTROL``, ``SSB_MASK``, ``SSB_POS``) reach the ingest
-through the settings FIFO, a few clk_fb cycles after the write. ``CELL_ID``
-and ``NCO_OFFSET`` are sampled when a window opens in the core.
+through the settings FIFO, a few clk_fb cycles after the write. ``NCO_OFFSET``
+is sampled when a window opens in the core, and ``CELL_ID`` when the
+correlator accepts the window's symbol 0.
 
 Where requests meet
 ===================
@@ -242,18 +260,25 @@ entry                                   arbitration. A ring write that lands bef
                                         read is used by it. One that lands after replaces the
                                         loop's new CW.
 Ring write to BOOST[i] while beam i is  The loop latches BOOST[i] when it takes the burst and
-being updated                           writes its result after the 16th antenna, so the ring's
-                                        value is lost. Software writes BOOST while ENABLE is 0.
+being updated                           writes BOOST[i] when it hands the boost update to the wu
+                                        port, which can be while the burst's last two antenna
+                                        updates still wait on wu_ready. A ring write before that
+                                        is lost, and one after it stays while the beamformer gets
+                                        the loop's value. Software writes BOOST while ENABLE is 0.
 Ring requests while the core is in      Answered at once with status 0x01. Nothing is executed.
 reset
-Ring reset while a request is inside    The response is cancelled and never sent. A write that
-the core                                has reached its register or SRAM stays done.
+Ring reset while a request is inside    The request runs to its end and only its response is
+the core                                cancelled. A WEIGHT access held by a wu stall still
+                                        completes after the reset (a write still reaches its
+                                        SRAM), and a request taken after the reset is answered
+                                        only once that access has ended, after wu_ready returns.
 wu back-pressure                        The loop unit stalls with one burst, one more posted burst
                                         waits to be taken, and the correlator keeps the next
                                         burst's symbol 3 bank. So the fourth window in a row under
                                         a stall finds no free bank and is lost with one
-                                        BURST_LOST event. A ring WEIGHT access waits while the
-                                        loop holds a weight word between its read and its write,
+                                        BURST_LOST event. Every ring WEIGHT access, to any entry,
+                                        waits while the loop holds a weight word between its read
+                                        and its write,
                                         so its answer can be delayed as long as wu_ready is low.
                                         A ring write to the other entry of that word is never
                                         lost.

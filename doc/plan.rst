@@ -277,6 +277,9 @@ The SSB's subcarriers are ``k`` = 0 to 239, and subcarrier ``k`` is FFT bin
   ``(1 - 2c(2m)) + j(1 - 2c(2m+1))``, unscaled. ``c`` is the length-31 Gold
   sequence of TS 38.211 section 5.2.1 with
   ``c_init = 2^11 (i+1)(N_ID div 4 + 1) + 2^6 (i+1) + v`` for SSB index ``i``.
+  The standard sends this value divided by sqrt(2) (TS 38.211 section
+  7.4.1.4.1), at the same energy per resource element as the SSS (TS 38.213
+  section 4.1).
 
 So a burst has 127, 60, 151 and 60 pilots in its four symbols, 398 in all.
 
@@ -287,11 +290,15 @@ With ``Y`` the bin and ``X`` the reference (``xi, xq`` each -1, 0 or +1):
 
 .. code-block:: text
 
-   PSS and SSS:  Z = Y * X                    (Zi = yi*xi, Zq = yq*xi)
-   DMRS:         Z = (Y * conj(X)) >>> 1      (Zi = (yi*xi + yq*xq) >>> 1,
-                                               Zq = (yq*xi - yi*xq) >>> 1)
+   PSS and SSS:  Z  = Y * X                   (Zi = yi*xi, Zq = yq*xi)
+   DMRS:         W  = Y * conj(X)             (Wi = yi*xi + yq*xq, Wq = yq*xi - yi*xq)
+                 Zi = (181*Wi + 2^7) >>> 8
+                 Zq = (181*Wq + 2^7) >>> 8
 
-so ``Z`` estimates the channel in the same units for every pilot kind. Per
+The factor 181/256 stands for the 1/sqrt(2) of the standard's DMRS value and
+is 0.011% low, so with the SSB sent at the standard's power ``Z`` estimates
+the channel in the same units for every pilot kind. A PSS or SSS component of
+``Z`` reaches 32,768 and a DMRS component 46,336, so ``Z`` is 17 bits. Per
 stream the correlator sums, over every pilot of the burst:
 
 - gain ``G = sum(Z)``
@@ -315,27 +322,33 @@ For each pilot subcarrier the correlator reads word ``rev4(b)`` of all four
 SRAMs of the bank in one cycle into a 16-stream staging buffer. Its
 ``CORR_LANES`` lanes each take the next (stream, subcarrier) pair, streams 0
 to 15 of one subcarrier and then the next, each lane with its own reference
-value, so every lane is busy at any lane count. A symbol takes
+value, so every lane is busy at any lane count. Before its first read a
+symbol waits for the free-running lane pointer to bring stream 0 to lane 0,
+which takes 0 to ``16 / gcd(CORR_LANES, 16) - 1`` cycles (up to 7 at two and
+six lanes, 3 at four lanes and 15 at three and five). The symbol then takes
 ``ceil(16 * pilots / CORR_LANES)`` cycles plus the pipeline.
 
-A lane is eight register stages deep. The squares and the slope sums each
-take two stages, aiming at 20 ps of setup margin at global route.
+A lane is nine register stages deep. The DMRS scaling takes a stage of its
+own, and the squares and the slope sums each take two, aiming at 20 ps of
+setup margin at global route.
 
 =====  ==================================================================
 Stage  Registered at its end
 =====  ==================================================================
 1      the pair and its reference
-2      ``Y * conj(X)`` before the DMRS halving, from which ``Z`` is written
-       to the estimate history and ``Z_p`` read from it
-3      the gain term, ``Z - Z_p`` and ``Z - j*Z_p``
-4      the partial products of the three squares, compressed to four
-       carry-save rows each
-5      the three squares as carry-save pairs, with the DMRS correction
-       already taken off ``4|Z|^2``
-6      ``4|Z|^2``, ``|Z - Z_p|^2`` and ``|Z - j*Z_p|^2``, from which
-       ``|Z|^2`` is written to the power history and ``|Z_p|^2`` read from it
-7      ``4|Z|^2 + 4|Z_p|^2``, and the pilot power before its last shift
-8      the power, slope and error terms
+2      ``Y * conj(X)``, and the partial products of ``|Y|^2`` compressed to
+       four carry-save rows
+3      ``Z`` and the gain term, from which ``Z`` is written to the estimate
+       history and ``Z_p`` read from it, and ``|Y|^2`` as a carry-save pair
+4      ``Z - Z_p`` and ``Z - j*Z_p``, and the pilot power ``|Y|^2 >> 8``
+5      the partial products of the three squares ``|Z|^2``,
+       ``|Z - Z_p|^2`` and ``|Z - j*Z_p|^2``, compressed to four carry-save
+       rows each
+6      the three squares as carry-save pairs
+7      the three squares, from which ``|Z|^2`` is written to the power
+       history and ``|Z_p|^2`` read from it
+8      ``|Z|^2 + |Z_p|^2``
+9      the power, slope and error terms
 =====  ==================================================================
 
 Both histories hold the last 16 (stream, pilot) pairs and shift by one lane
@@ -348,11 +361,11 @@ The 16 stream accumulators are two rings that turn with the lane pointer. A
 term leaves lane stage ``s`` when the pointer has moved ``s * CORR_LANES``
 streams on, so the ring position that a lane adds into is offset by
 ``(s * CORR_LANES) mod 16``. The gain leaves stage 3 (``GAIN_STAGE``) and the
-power, slope and error terms leave stage 8 (``TERM_STAGE``), which gives
-offsets of 6 and 0 at two lanes. A symbol is complete when no stage of any lane
+power, slope and error terms leave stage 9 (``TERM_STAGE``), which gives
+offsets of 6 and 2 at two lanes. A symbol is complete when no stage of any lane
 holds a valid pair, so the accumulators have taken its last terms before the
 next symbol starts or the burst is posted. A reset clears every stage's valid
-flag, but the output registers of stages 3 and 8 hold their group for the
+flag, but the output registers of stages 3 and 9 hold their group for the
 first cycle of reset, and the accumulators, which have no reset, add it once.
 This is harmless, because only a burst whose symbol 0 has cleared the sums can
 post.
@@ -413,6 +426,18 @@ measured gain is ``h * CW``. The loop converges while
 90 degrees, and it stops within about ``2^LOOP_SHIFT / |h|`` LSB of ``T / h``
 because the shift rounds down. The model's closed-loop test shows both.
 
+The loop unit takes a posted burst only once it has read the burst's 16
+result entries and kept their scaled gains ``g`` in a store of its own (16
+entries of 18 bits), which every antenna update and the beam power use. The
+correlator may write the next burst's entries as soon as the post is taken,
+and with the same beam and antenna select these are the same entries, so a
+loop stalled by ``wu_ready`` would otherwise read the next burst's gains.
+``GAIN_MULT`` is applied as the entries are read, and the copy adds about 35
+cycles before a burst's first update. ``LOOP_SHIFT`` is read as each antenna
+is computed and ``TARGET[i]`` at the boost decision, so a write to one of
+these three registers while a burst is in the loop applies to what is
+computed after it.
+
 For each of the burst's 16 antennas in stream order:
 
 .. code-block:: text
@@ -423,7 +448,10 @@ For each of the burst's 16 antennas in stream order:
    CW' = sat8(CW + (d >>> LOOP_SHIFT))
 
 The loop writes ``CW'`` back (keeping ``EW``) and sends one antenna update on
-the wu port. After the 16 antennas it compares the beam's power
+the wu port. It writes each ``CW'`` when the update enters the wu port's
+pipeline, up to three antennas ahead of the transfer, so after a core reset
+the ``WEIGHT`` entries of up to three antennas whose updates were lost hold
+their new ``CW``. After the 16 antennas it compares the beam's power
 ``PB = sum(gi^2 + gq^2)`` with ``TARGET[i]``: above ``TARGET + TARGET/8`` the
 boost falls by one, below ``TARGET - TARGET/8`` it rises by one, saturating at
 0 and 255, and otherwise it holds. ``TARGET/8`` is ``TARGET >> 3``, and ``PB``
@@ -507,6 +535,18 @@ reset is distributed through registers and held for the deepest pipeline of
 its domain plus two cycles. In shift mode ``scan_mode`` holds every
 synchronized reset released. The clk_dl ranks have no reset.
 
+The port registers of ``wu_data``, ``wu_valid``, ``ring_out_data`` and
+``ring_out_valid`` see the distributed reset only an edge or more after the
+pin falls, and they power up at random. Each of these outputs therefore
+passes a clamp, an AND gate with the inverted ``rst_sync`` output of its
+domain, which is asserted together with the pin. The clamp holds the output
+low from the fall, without a clock, until the release edge, and the port
+registers are cleared on that edge or earlier. The constraints bound the path
+from the second ``rst_sync`` flop to the clamped outputs (550 ps to the wu
+pins, 1 ns to the ring pins). The wire from the reset pin to that flop's clear
+and its clear-to-output arc are not timed, because OpenSTA does not pass
+clear arcs.
+
 Crossing FIFOs and their reset handshake
 -----------------------------------------
 
@@ -521,6 +561,15 @@ until this four-phase handshake has completed. Because the pointers are
 cleared only after both sides have stopped, no side ever compares a cleared
 pointer with a live one.
 
+The ``rst_sync`` output rises at any point of a cycle. If it reached the
+flops of a FIFO half directly, a reset inside the capture window of a push
+edge could let the pointer advance with only part of the word written, or
+raise the request an edge after the pointer, and the other side would take
+a mixed word. Each half therefore registers its reset once, in
+``cdc_reset_handshake``, and only that register sees the raw level. The
+hold, the pointer, the word enables and the request all follow the
+registered reset, so a push on the edge of a reset is whole or absent.
+
 A reset of one domain alone
 ---------------------------
 
@@ -529,14 +578,20 @@ A reset of one domain alone
   are kept. The ingest receives a fresh settings set and drops any open
   window without a closing descriptor, since both FIFOs are being emptied. A burst cut short by a core reset is not posted, not
   counted in ``BAD_WINDOWS`` and does not set ``BURST_LOST``. While the core is in reset the ring node answers every
-  request with status "core in reset".
+  request with status "core in reset". The ingest keeps counting sample
+  times from its last strobe, so windows open at their positions, without a
+  new strobe, once the settings are complete again.
 - clk_fb: the ingest returns to idle and waits for a strobe. The core
   abandons any partly received burst, posts nothing for it and sets the
   sticky ``BURST_LOST`` flag. The burst is not counted as a bad window.
 - clk_ring: the ring node drops any packet in flight. The register file keeps
   its contents. When the ring's reset request reaches the core, the register
   file cancels the response of any request it has already popped before it
-  acknowledges. A write that has reached its register or SRAM completes.
+  acknowledges. A request that it has already popped runs to its end through
+  the ring reset, and only its answer is cancelled. So a ``WEIGHT`` access
+  held by a wu stall still completes after the reset (a write still reaches
+  its SRAM), and a request taken after the reset is answered only once that
+  access has ended, after ``wu_ready`` returns.
 
 After every release of the settings FIFO the core sends the complete
 settings set again, and the ingest opens no window until it holds a complete
@@ -625,19 +680,24 @@ In release 1.0 the correlator lane's square trees and its three-operand slope
 sums were among the worst paths at global route (-29.9 and -30.2 ps at func
 SS). The carry-propagate stage between them, which also took off the DMRS
 correction as a third operand, had only +14.4 ps on the routed database. Each
-lane now spreads this work over five stages instead of three (stages 4 to 8
+lane now spreads this work over five stages instead of three (stages 5 to 9
 above):
 
 - The square trees are cut two levels before their end, where they have four
   rows, to keep the added flops few.
-- The correction is folded into the carry-save pair in the short second tree
-  stage, so stage 6 holds only two-operand sums.
+- ``|Z|^2`` is squared from ``Z`` itself, with no DMRS correction, so stage 7
+  holds only two-operand sums.
 - The slope sums become two two-operand adders, one on each side of a
-  register. The adder that reads the shared power history is in stage 7, and
-  the differences are taken off in stage 8.
+  register. The adder that reads the shared power history is in stage 8, and
+  the differences are taken off in stage 9.
 
-This adds 443 flops to each lane, 886 at two lanes, and 0.3% to the
-synthesized cell area.
+The DMRS scaling has stage 3 to itself. It is one carry-save tree of six rows
+(the five shifted copies of ``W`` that make ``181*W``, and the rounding
+constant) and an adder of 26 bits. Because the scaled ``Z`` is no exact
+multiple of ``Y``, the pilot power has a fourth square tree, on ``Y``, in
+stages 2 to 4. A component of ``Z - Z_p`` or ``Z - j*Z_p`` reaches 92,672
+when a DMRS pilot is involved, so every tree takes operands below 2^17. A lane
+synthesizes to 1,305 flops and 1,578 um2 of cells at SS.
 
 Post latency
 ------------
@@ -650,16 +710,19 @@ Step                                Cycles
 sample FIFO and reader              60
 decimator flush (16 sample times)   260
 FFT of the last symbol              4,120
-correlation of the last symbol      505
+correlation of the last symbol      506
 post (16 read-merge-writes)         200
-total                               5,145
+loop unit gain copy                 35
+total                               5,181
 ==================================  =======
 
 The workload run of the bench at ``7e6570e`` measures 5,030 cycles to the
 first wu update, against the limit of 10,000. With the lane at eight stages
-(``534375d``) the same run measures 5,036. At two lanes the correlation of a
-60-pilot symbol takes 504 cycles in the correlator's unit bench (496 with six
-stages).
+(``534375d``) the same run measures 5,036, and with nine stages and the SSB
+at the standard's power it measures 5,041, and with the loop unit's gain
+copy 5,075. At two lanes the correlation of a
+60-pilot symbol takes up to 504 cycles in the correlator's unit bench, and up
+to 505 when ALIGN takes its longest.
 
 
 Known limitations

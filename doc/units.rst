@@ -26,8 +26,10 @@ rst_sync         clk, rst_n_async, scan_mode -> rst (active high, two flops)
 sync_2ff         clk, rst, d -> q (two adjacent flops, the first never read)
 ===============  ==========================================================
 
-``rst_sync`` releases ``rst`` two edges after ``rst_n_async`` rises and holds it
-released while ``scan_mode`` is 1.
+``rst_sync`` asserts ``rst`` as soon as ``rst_n_async`` falls, releases it two
+edges after ``rst_n_async`` rises and holds it released while ``scan_mode`` is
+1. At the top level, ``rst`` of the core and ring synchronizers also clamps
+``wu_data``, ``wu_valid``, ``ring_out_data`` and ``ring_out_valid`` low.
 
 SRAM wrappers
 =============
@@ -51,7 +53,9 @@ Crossing FIFO
 =============
 
 ``cdc_fifo`` (parameters ``WIDTH``, depth 4) and the sample FIFO share one
-reset handshake, ``cdc_reset_handshake``.
+reset handshake, ``cdc_reset_handshake``. ``wrst`` and ``rrst`` are the
+``rst_sync`` outputs, which may rise at any time. The handshake registers each
+once, and nothing else in the half reads them.
 
 ==============  ====  ==================================================
 Port            Dir   Meaning
@@ -139,7 +143,8 @@ Signal              Dir   Meaning
 ==================  ====  ===================================================
 post_valid          out   level: a burst is posted; ``post_ssb[3]``,
                           ``post_ant_sel[2]``, ``post_seq[4]``
-post_ready          in    the loop unit takes it
+post_ready          in    pulse: the loop unit takes the burst, once it
+                          holds the burst's gains
 posted              out   pulse: count a post (to the register file)
 ==================  ====  ===================================================
 
