@@ -791,11 +791,13 @@ For the third, ``make reset-sweep`` runs the bench's
 ``rst_core_ring`` case at 400 reset times, 0 to 49.875 ns after the falling
 clk_ring edge that ends the request's last byte, on the RTL and on a copy
 with the mutant. Each run resets the core during a read and during a
-``WEIGHT`` write, with a 1 ns and a 500 ns pulse. In the sweep of ``cc0dfad``
-every run passed on both. The RTL answered status 0x01 up to 24.375 ns and
-normally from 24.5 ns. The mutant gave the normal answer instead of 0x01 at
-40 reset times from 19.5 to 24.375 ns, and nothing else differed (run
-record "Bench run time and the rst_core_ring run").
+``WEIGHT`` write, with a 1 ns and a 500 ns pulse. In the sweep of ``9f5ac44``
+every run passed on both. The RTL answered status 0x01 up to 23.375 ns and
+normally from 23.5 ns. The mutant gave the normal answer instead of 0x01 at
+40 reset times from 18.5 to 23.375 ns, and nothing else differed. Before
+the crossing FIFO halves registered their reset, each figure was 1 ns later
+(sweep of ``cc0dfad``, run record "Bench run time and the rst_core_ring
+run").
 
 The twelve bench runs take 16.6 s of CPU time together at a load average of
 7 to 9, against 22.2 s for the eleven runs before the bench's waits were
