@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad pilot-units pilot-units-bad ring-bench cdc-window cdc-window-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad pilot-units pilot-units-bad ring-bench cdc-window cdc-window-bad cdc-held-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -201,6 +201,20 @@ cdc-window-bad: | $(LOGS)
 	test $$(grep -l "^BENCH FAIL" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_raw_reset/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
 	test $$(grep -l "mixed from pushes" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_raw_reset/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
 
+# Passes only when every run of that bench fails on a copy whose read half is held by the peer's
+# request and acknowledge alone, and shows a word while its own reset or request is up.
+cdc-held-bad: | $(LOGS)
+	rm -rf $(BUILD)/fifo_held_peer
+	mkdir -p $(BUILD)/fifo_held_peer/tests/unit
+	cp -r rtl $(BUILD)/fifo_held_peer/
+	cp -r tests/unit/cdc $(BUILD)/fifo_held_peer/tests/unit/
+	patch -p1 -s -d $(BUILD)/fifo_held_peer < tests/cases/fifo_held_peer/held_peer.patch
+	-$(MAKE) -i -C $(BUILD)/fifo_held_peer/tests/unit/cdc BUILD=$(abspath $(BUILD))/fifo_held_peer/unit \
+	  cdc_fifo_window > $(LOGS)/cdc_held_bad.log 2>&1
+	grep -h -m 1 "read side valid while busy" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_held_peer/unit/cdc_fifo_window/%.log)
+	test $$(grep -l "^BENCH FAIL" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_held_peer/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
+	test $$(grep -l "read side valid while busy" $(CDC_WINDOW_RUNS:%=$(BUILD)/fifo_held_peer/unit/cdc_fifo_window/%.log) | wc -l) -eq 4
+
 # The accumulator's sticky saturation flag proved equal, by induction at 2 to 6 lanes, to the
 # accumulator that saturated in the adding cycle (rtl/corr_accum.sv with the flag patched out).
 accum-equiv: | $(LOGS)
@@ -258,6 +272,7 @@ ci:
 	$(MAKE) ring-bench || failed="$$failed ring_bench"; \
 	$(MAKE) cdc-window || failed="$$failed cdc_window"; \
 	$(MAKE) cdc-window-bad || failed="$$failed cdc_window_bad"; \
+	$(MAKE) cdc-held-bad || failed="$$failed cdc_held_bad"; \
 	$(MAKE) accum-equiv || failed="$$failed accum_equiv"; \
 	$(MAKE) accum-equiv-bad || failed="$$failed accum_equiv_bad"; \
 	$(MAKE) eco-decision || failed="$$failed eco_decision"; \

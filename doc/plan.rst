@@ -766,9 +766,9 @@ Surviving mutants
 -----------------
 
 Sign-off's draw of mutants leaves three survivors in control logic (17 of 20
-caught there, against a bar of 14, and 30 of 30 over all modules, in the
-mutants run of ``9d2db93``). None of them can be caught, for the reasons
-below.
+caught there, against a bar of 14) and one in the draw over all modules (29
+of 30, against a bar of 26), in the mutants run of ``f3f6090``. The
+bench cannot catch any of them, for the reasons below.
 
 - ``~close_pending_q`` stuck at 1 in ingest's ``close_now``. The pending flag
   is set only on a closing cycle, whose edge also clears ``window_q``, and
@@ -783,6 +783,18 @@ below.
   so the mutant passes on one genuine response. That shows only when
   rst_core_n falls while a request is inside the core, where the interface
   allows either the normal response or status 0x01.
+- ``rst_q | req_q | ack_q`` stuck at 0 in ``held`` of the settings FIFO's
+  read half (clk_fb), which is then held by the peer's request and
+  acknowledge alone. ``fb_rst`` rises at the same edge as the half's
+  registered reset and stays up while its request does. The ingest pops no
+  setting while ``fb_rst`` is up, so a word that the mutant offers then is
+  never taken. Such a word can still stage positions in ``settings_rx``, and
+  apply a set in the first cycle of the reset, but the reset clears
+  ``complete`` and the next complete set rewrites every field. The
+  acknowledge alone holds the half for one edge after the peer's request
+  falls, when both pointers are already cleared and the write half is still
+  held by that acknowledge, so ``rvalid`` is low anyway. The mutant changes
+  no output.
 
 For the first two, the reasoning above is all the evidence that the
 repository holds. No proof or simulation in it shows them unreachable.
@@ -798,6 +810,15 @@ normally from 23.5 ns. The mutant gave the normal answer instead of 0x01 at
 the crossing FIFO halves registered their reset, each figure was 1 ns later
 (sweep of ``cc0dfad``, run record "Bench run time and the rst_core_ring
 run").
+
+For the fourth, that no output changes rests on the reasoning above, and the
+mutants run shows only that the twelve bench runs pass with it. The crossing
+FIFO's unit bench pops without regard to a domain reset, so there the mutant
+shows. That bench requires that a half which holds its own reset or request
+(``wside_busy``, ``rside_busy``) offers no transfer. ``make cdc-held-bad``
+runs it with the capture window model on a copy whose read half is held by
+``clear`` alone, the peer's request and acknowledge, and requires each of
+the four runs to fail on a word offered while the read side is busy.
 
 The twelve bench runs take 16.6 s of CPU time together at a load average of
 7 to 9, against 22.2 s for the eleven runs before the bench's waits were

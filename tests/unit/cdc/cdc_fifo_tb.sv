@@ -184,6 +184,12 @@ module cdc_fifo_tb;
       $display("ERROR write side ready while held at %t", $time);
       errors++;
     end
+    // busy is formed apart from held, so a hold that misses the half's own
+    // reset or request still shows here
+    if (wside_busy && wready) begin
+      $display("ERROR write side ready while busy at %t", $time);
+      errors++;
+    end
     wheld_last <= wside_held;
     push <= !stop_traffic && ($urandom_range(99) < push_pct);
   end
@@ -219,6 +225,10 @@ module cdc_fifo_tb;
     end
     if (rside_held && rvalid) begin
       $display("ERROR read side valid while held at %t", $time);
+      errors++;
+    end
+    if (rside_busy && rvalid) begin
+      $display("ERROR read side valid while busy at %t", $time);
       errors++;
     end
     rheld_last <= rside_held;
