@@ -506,9 +506,10 @@ module ssbm_tb;
   endfunction
 
   // Inside the core's reset, wu_valid is low from the first clk_core edge
-  // after rst_core_n falls. The update that waited on the port may go on that
-  // edge, and none on a later one. An edge in the same time step as the fall
-  // counts as before it.
+  // after rst_core_n falls, and no update goes on any edge after the fall.
+  // An edge in the same time step as the fall counts as before it. The
+  // check below looks at the sampled values, so it also sees an edge-1
+  // transfer that check_reset_edge cannot.
   task automatic check_reset_edge();
     real edge_time;
     edge_time = $realtime - core_period / 2.0;
@@ -524,6 +525,11 @@ module ssbm_tb;
       fail($sformatf("wu_valid high after clk_core edge %0d after rst_core_n fell, wu_data %016h",
                      reset_edges, wu_data));
   endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_fall_time >= 0.0 && core_fall_time < $realtime - 0.0005 && wu_valid && wu_ready)
+      fail($sformatf("wu update %016h transferred on a clk_core edge after rst_core_n fell", wu_data));
+  end
 
   always @(negedge clk_core) begin
     bit ready;
