@@ -11,7 +11,7 @@ OPENROAD = openroad -no_init -exit
 TIMED = /usr/bin/time -a -o $(LOGS)/runtime.txt -f "$(@F) %e s %M KB"
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad pilot-units pilot-units-bad ring-bench cdc-window cdc-window-bad cdc-held-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad \
+.PHONY: all synth floorplan place ci-flow ci report bump-sources check-floorplan check-floorplan-bad corr-bench corr-bench-bad corr-bench-sat-bad pilot-units pilot-units-bad ring-bench cdc-window cdc-window-bad cdc-held-bad accum-equiv accum-equiv-bad ci-equiv check-rank-bands-bad check-floorplan-pending-bad \
         reset-sweep reset-sweep-bad signoff clean FORCE
 
 all: place
@@ -88,6 +88,16 @@ check-floorplan-bad: | $(LOGS)
 	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_pins_bad.log
 	grep -q "^MISS pins: ring_in_data\[5\] is at east M6 .* rule ring puts it at east M6" $(LOGS)/check_pins_bad.log
 	test $$(grep -c "^MISS pins" $(LOGS)/check_pins_bad.log) -eq 1
+
+# Passes only when the check fails on the placed database with an empty pending list, so that a
+# utilization miss is open only while signoff/pending lists it.
+check-floorplan-pending-bad: | $(LOGS)
+	: > $(LOGS)/pending_empty
+	-DB=$(FLOORPLAN_DB) START_DB=$(BUILD)/2_floorplan.odb SETTINGS=flow/common.tcl PENDING=$(LOGS)/pending_empty \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pending_bad.log 2>&1
+	grep -E "^(MISS|OPEN)" $(LOGS)/check_pending_bad.log
+	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_pending_bad.log
+	grep -q "^MISS utilization" $(LOGS)/check_pending_bad.log
 
 # Passes only when the band check reports the rank register and the port buffer that the case
 # moves out of their bands, and no other band miss.
@@ -284,6 +294,7 @@ ci:
 	  $(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	  $(MAKE) check-floorplan-bad || failed="$$failed floorplan_bad"; \
 	  $(MAKE) check-rank-bands-bad || failed="$$failed rank_bands_bad"; \
+	  $(MAKE) check-floorplan-pending-bad || failed="$$failed floorplan_pending_bad"; \
 	  wait $$equiv || failed="$$failed equiv"; \
 	  cat $(LOGS)/ci_equiv.log; \
 	else failed="$$failed early floorplan equiv"; fi; \

@@ -467,13 +467,49 @@ if {$chained != $scan_flops || $scan_flops == 0} {
 
 source scripts/check_rank_bands.tcl
 
+# PENDING
+# A utilization miss listed in signoff/pending under floorplan_utilization is reported as open and
+# does not fail the check, the way sign-off treats its own pending rows. A row with nothing under it
+# is a miss.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {![file readable $pending_file]} {
+  puts "MISS pending: cannot read $pending_file"
+  puts "FLOORPLAN CHECK FAILED: the pending list is missing"
+  exit 1
+}
+set channel [open $pending_file]
+set utilization_listed [regexp -line {^floorplan_utilization\s} [read $channel]]
+close $channel
+
+set open_misses {}
+set utilization_missed 0
+foreach text $misses {
+  if {[string match "utilization:*" $text]} {
+    set utilization_missed 1
+    if {$utilization_listed} {
+      lappend open_misses $text
+    }
+  }
+}
+set misses [lmap text $misses { expr {$text in $open_misses ? [continue] : $text} }]
+if {$utilization_listed && !$utilization_missed} {
+  miss "pending: floorplan_utilization is listed in $pending_file, but utilization meets its target"
+}
+
 # VERDICT
+foreach text $open_misses {
+  puts "OPEN $text (listed in $pending_file)"
+}
 if {[llength $misses]} {
   foreach text $misses {
     puts "MISS $text"
   }
   puts "FLOORPLAN CHECK FAILED: [llength $misses] misses"
   exit 1
+}
+if {[llength $open_misses]} {
+  puts "FLOORPLAN CHECK OPEN: [llength $open_misses] miss listed in $pending_file"
+  exit 0
 }
 puts [format "FLOORPLAN CHECK PASSED: core %.2f x %.2f um, utilization %.2f%%, %d macros, %d scan flops in %d chains" \
   $core_width $core_height [expr {100 * $utilization}] [llength $macros] $scan_flops $chains_required]
