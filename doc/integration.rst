@@ -432,6 +432,12 @@ Resets
 
 The three resets are asynchronous and active low, one per domain, and any
 one may be pulsed alone. The block synchronizes each of them itself.
+``wu_data``, ``wu_valid``, ``ring_out_data`` and ``ring_out_valid`` fall
+without a clock edge when ``rst_core_n`` or ``rst_ring_n`` falls, through a
+gate from the second synchronizer flop that the constraints bound by
+``set_max_delay``. A neighbour that is not in reset itself must therefore
+take ``wu_valid`` and ``ring_out_valid`` as able to fall at any time while
+the block's reset pin falls.
 
 Estimates
 =========
