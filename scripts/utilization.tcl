@@ -27,8 +27,20 @@ proc utilization {db_file case_file} {
   return [expr {$used / $core_area}]
 }
 
+# A starting miss listed in signoff/pending under floorplan_utilization is open, as in the floorplan
+# check, and a listed row with no miss under it fails.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {![file readable $pending_file]} {
+  puts "utilization: FAIL, cannot read $pending_file"
+  exit 1
+}
+set channel [open $pending_file]
+set start_listed [regexp -line {^floorplan_utilization\s} [read $channel]]
+close $channel
+
 # Cells and SRAMs over the core, without taps and fill.
 set failed 0
+set open_misses 0
 if {$case_file ne "" && ![file exists $case_file]} {
   puts "utilization: FAIL, $case_file is missing"
   exit 1
@@ -52,8 +64,25 @@ foreach {stage db_file} [list starting $start_db final $final_db] {
     set ok [expr {$value <= $final_max}]
     set limit [format "at most %.0f%%" [expr {100 * $final_max}]]
   }
-  puts [format "utilization %-8s %.1f%% (%s) %s" $stage [expr {100 * $value}] $limit [expr {$ok ? "ok" : "MISS"}]]
+  set verdict [expr {$ok ? "ok" : "MISS"}]
+  if {$stage eq "starting" && $start_listed} {
+    if {$ok} {
+      puts "utilization: floorplan_utilization is listed in $pending_file, but the start meets its target"
+      set failed 1
+    } else {
+      set verdict "OPEN, listed in $pending_file"
+      incr open_misses
+      set ok 1
+    }
+  }
+  puts [format "utilization %-8s %.1f%% (%s) %s" $stage [expr {100 * $value}] $limit $verdict]
   if {!$ok} { set failed 1 }
 }
-puts [expr {$failed ? "utilization: FAIL" : "utilization: PASS"}]
+if {$failed} {
+  puts "utilization: FAIL"
+} elseif {$open_misses} {
+  puts "utilization: OPEN"
+} else {
+  puts "utilization: PASS"
+}
 exit $failed
