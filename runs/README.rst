@@ -221,6 +221,16 @@ estimate.
      - 0 router violations; sign-off drc and lvs pass; drop 2.323% and 2.338%; every check passed, lock and record among them
      - 118,324
      - 18,054 (standard cells)
+   * - `p16_mended_layout <p16_mended_layout.rst>`_
+     - ``52876f6`` to ``d472d72`` (same flow inputs), copy of the work tree
+     - every stage, ECO, sign-off with ``--record`` (``SIGNOFF PASS``), own checks
+     - +38.9 (sign-off)
+     - 0
+     - func +4.8 ps at FF, shift +4.8 ps at FF; 2.82% hold buffers
+     - 0
+     - 0 router violations; sign-off drc and lvs pass; drop 2.314% and 2.352%; starting utilization 55.51% open in ``signoff/pending``
+     - 126,218
+     - 19,118 (standard cells)
    * - `p14_p15_eco_setup_repair <p14_p15_eco_setup_repair.rst>`_ (P14)
      - ``1415e78``, release 1.1's routed database
      - ECO with the setup aim at 40 ps (pin swaps allowed), sign-off slack, lvs and routing
@@ -310,7 +320,8 @@ the span of the antenna bus nets from pin to pin.
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/ssbm.toml -D stage_dir=build/ssbm/eco --record``), and sign-off's
 record check compares every later run's main figures with it, within 2%
-(a slack within 2% of the period). It holds run P13's figures, recorded
-from P13's final database; before that it held run P9's, which P13's
-release run failed against (``p13_release_run.rst``). Release 1.1's release
-run passed the record check against it (16 of 16 items).
+(a slack within 2% of the period). It holds run P16's figures, recorded
+from the ECO database of the mended design. Before that it held run P13's,
+against which release 1.1's release run passed the record check (16 of 16
+items), and before those run P9's, which P13's release run failed against
+(``p13_release_run.rst``).
