@@ -307,10 +307,13 @@ ci:
 SIGNOFF_DIR ?= $(BUILD)/eco
 include flow/backend.mk
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. SIGNOFF_ARGS passes
+# options to the sign-off run: '--record' writes its figures to runs/signoff.csv, and '-j N' sets
+# its cores.
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_DIR)/6_final.gds
 	@failed=""; \
-	signoff run signoff/ssbm.toml -D stage_dir=$(SIGNOFF_DIR) || failed="$$failed signoff"; \
+	signoff run signoff/ssbm.toml -D stage_dir=$(SIGNOFF_DIR) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(SIGNOFF_DIR)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-backend FINAL_DIR=$(SIGNOFF_DIR) || failed="$$failed backend"; \
 	SCAN_NETLIST=$(SIGNOFF_DIR)/6_final.v scripts/scan_shift_sim.sh || failed="$$failed scan_shift_sim"; \

@@ -8,7 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Runs are pinned to one thread count so that placements repeat exactly.
-set threads 4
+set threads 8
 
 # LIBRARIES
 set vt_flavors {L R SL}
@@ -41,7 +41,11 @@ foreach macro $macro_masters {
 # SYNTHESIS
 set clock_period_ps 1000
 # DFFHQx4 and the negative-edge flops have no scan twin, and latches are not expected.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# Of the fractional-drive cells, those of half drive and more (xp5, xp67, xp75: XOR2xp5, MAJIxp5,
+# NAND2xp5, INVxp67, ...) are mapped and sized like the rest; they are the library's smallest XOR,
+# XNOR and majority gates. Those of a third of a drive and less (xp33, xp25, xp2) stay barred for
+# their drive and pin access, and the HB delay cells are freed only for hold repair.
+set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}

@@ -1,5 +1,5 @@
 source flow/common.tcl
-set_thread_count 8
+set_thread_count 12
 
 # Detailed routing runs in a session of its own, on the guides stored with the
 # globally routed block, so that the timing data of the repair is not held in
