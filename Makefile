@@ -89,15 +89,24 @@ check-floorplan-bad: | $(LOGS)
 	grep -q "^MISS pins: ring_in_data\[5\] is at east M6 .* rule ring puts it at east M6" $(LOGS)/check_pins_bad.log
 	test $$(grep -c "^MISS pins" $(LOGS)/check_pins_bad.log) -eq 1
 
-# Passes only when the check fails on the placed database with an empty pending list, so that a
-# utilization miss is open only while signoff/pending lists it.
+# Passes only when the check holds a listed utilization row to its figure: on the placed database,
+# which meets the target, a listed row is itself a miss; on the floorplan_bad case, whose start is
+# far over the target, the utilization miss fails with an empty list and is open with the row.
 check-floorplan-pending-bad: | $(LOGS)
 	: > $(LOGS)/pending_empty
-	-DB=$(FLOORPLAN_DB) START_DB=$(BUILD)/2_floorplan.odb SETTINGS=flow/common.tcl PENDING=$(LOGS)/pending_empty \
+	-DB=$(FLOORPLAN_DB) START_DB=$(BUILD)/2_floorplan.odb SETTINGS=flow/common.tcl PENDING=tests/cases/pending_listed/pending \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pending_bad.log 2>&1
 	grep -E "^(MISS|OPEN)" $(LOGS)/check_pending_bad.log
 	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_pending_bad.log
-	grep -q "^MISS utilization" $(LOGS)/check_pending_bad.log
+	grep -q "^MISS pending: floorplan_utilization is listed" $(LOGS)/check_pending_bad.log
+	-DB=tests/cases/floorplan_bad/layout.def SETTINGS=tests/cases/floorplan_bad/settings.tcl PENDING=$(LOGS)/pending_empty \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pending_bad_empty.log 2>&1
+	grep -q "^MISS utilization" $(LOGS)/check_pending_bad_empty.log
+	-DB=tests/cases/floorplan_bad/layout.def SETTINGS=tests/cases/floorplan_bad/settings.tcl PENDING=tests/cases/pending_listed/pending \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pending_bad_listed.log 2>&1
+	grep -E "^OPEN utilization" $(LOGS)/check_pending_bad_listed.log
+	! grep -q "^MISS utilization" $(LOGS)/check_pending_bad_listed.log
+	grep -q "FLOORPLAN CHECK FAILED" $(LOGS)/check_pending_bad_listed.log
 
 # Passes only when the band check reports the rank register and the port buffer that the case
 # moves out of their bands, and no other band miss.
