@@ -645,6 +645,12 @@ is 1.2 times taller than wide:
    core      = 225.5 x 270.5 um
    die       = 236.8 x 281.9 um, with a 5.67 um margin for the core ring
 
+The outline has been frozen since (a die of 237.168 x 282.150 um, core
+225.828 x 270.810 um). Synthesis maps the library's half-drive cells (``xp5``,
+``xp67`` and ``xp75``: the smallest XOR, XNOR and majority gates among them)
+and bars those of a third of a drive and less. The current RTL's scan netlist
+is 16,482 um2 of standard cells, which starts at 52.57% of the core.
+
 Placement
 ---------
 
@@ -697,7 +703,7 @@ constant) and an adder of 26 bits. Because the scaled ``Z`` is no exact
 multiple of ``Y``, the pilot power has a fourth square tree, on ``Y``, in
 stages 2 to 4. A component of ``Z - Z_p`` or ``Z - j*Z_p`` reaches 92,672
 when a DMRS pilot is involved, so every tree takes operands below 2^17. A lane
-synthesizes to 1,305 flops and 1,578 um2 of cells at SS.
+synthesizes to 1,305 flops and 1,411 um2 of cells at SS.
 
 Post latency
 ------------
