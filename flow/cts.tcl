@@ -113,8 +113,11 @@ $dl_mux setPlacementStatus PLACED
 
 # CLOCK ROOTS AT THEIR PINS
 # The tree builder pulls each clock mux to the middle of its sinks, and the port
-# then drives a long wire into a weak AO22. Each mux, with any port buffer ahead
-# of it, goes back beside its pin and drives the trunk through one strong buffer.
+# then drives a long wire into a weak AO22. Each mux goes back beside its pin and
+# drives the trunk through one strong buffer. A repeater that the tree builder's
+# net repair put on that long wire would then stand beside the pin and shorten
+# nothing: in the first run with half-drive cells one such BUFx6f added 16 ps
+# ahead of every clk_core sink. Each is removed, and the port drives its mux.
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 2.0]
 foreach port {clk_core clk_fb clk_dl clk_ring} {
@@ -122,6 +125,22 @@ foreach port {clk_core clk_fb clk_dl clk_ring} {
   set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
   set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set repeater [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$repeater getMaster] getName]]} break
+    set repeated_net [[$repeater findITerm Y] getNet]
+    foreach iterm [$repeated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    puts "$port drives its mux without [$repeater getName]"
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeated_net
+  }
   while {1} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
