@@ -251,6 +251,16 @@ estimate.
      - 0 router violations; lvs and routing pass
      - not read
      - not read
+   * - `p17_half_drive_cells <p17_half_drive_cells.rst>`_
+     - ``0e5f743``, clean checkout
+     - every stage to the final database; stopped at the ECO stage
+     - +17.5 (global route); +20.0 (final database, flow's report)
+     - 0
+     - -9.4 ps on the final database before the ECO (flow's report)
+     - 0
+     - 0 router violations; starting utilization 52.57%; clk_core insertion estimated at 368.8 ps after the tree stage
+     - 119,136 (synthesis)
+     - 16,482 (scan netlist at the floorplan)
 
 Stage time and memory
 =====================
