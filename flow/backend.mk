@@ -18,7 +18,8 @@ INPUTS_final = $(BUILD)/5_route.odb constraints/func.sdc flow/common.tcl flow/fi
 INPUTS_gds = $(BUILD)/6_final.def flow/gds.py
 INPUTS_eco_parasitics = $(BUILD)/6_final.odb signoff/ssbm.toml signoff/ssbm.limits.toml
 INPUTS_eco = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO_SPEF) constraints/func.sdc constraints/shift.sdc \
-             flow/common.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_decision.tcl flow/droute.tcl
+             flow/common.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_decision.tcl flow/droute.tcl \
+             flow/eco_droute.sh flow/eco_unroute.tcl
 # The ECO's setup aim is part of its inputs: unset (10 ps) in every release run.
 SETTINGS_eco = setup_aim $(ECO_SETUP_AIM)
 INPUTS_eco_final = $(ECO)/5_route.odb constraints/func.sdc flow/common.tcl flow/final.tcl
@@ -79,7 +80,7 @@ $(ECO)/5_route.odb: $(BUILD)/eco.inputs | $(LOGS)
 	$(TIMED) $(OPENROAD) flow/eco_shift.tcl > $(LOGS)/7_eco_shift.log 2>&1 || (tail -20 $(LOGS)/7_eco_shift.log; exit 1)
 	$(TIMED) $(OPENROAD) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 || (tail -20 $(LOGS)/7_eco.log; exit 1)
 	if [ -f $(ECO)/5_1_groute.odb ]; then \
-	  BUILD_DIR=$(ECO) $(TIMED) $(OPENROAD) flow/droute.tcl > $(LOGS)/7_eco_droute.log 2>&1 || (tail -20 $(LOGS)/7_eco_droute.log; exit 1); \
+	  BUILD_DIR=$(ECO) $(TIMED) flow/eco_droute.sh $(LOGS)/7_eco_droute.log; \
 	fi
 
 $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef &: $(BUILD)/eco_final.inputs | $(LOGS)
