@@ -261,6 +261,16 @@ estimate.
      - 0 router violations; starting utilization 52.57%; clk_core insertion estimated at 368.8 ps after the tree stage
      - 119,136 (synthesis)
      - 16,482 (scan netlist at the floorplan)
+   * - `release_1.2 <release_1.2.rst>`_
+     - ``aef0897`` to the ECO, then ``ac626ce``, clean checkout
+     - every stage from an empty build folder; the ECO reroute stopped on DRT-1231 and the ECO and everything after it reran at ``ac626ce``; full sign-off with ``--record``, own checks; ``SIGNOFF PASS``, ``SIGNOFF CHECKS PASSED``
+     - +34.2 (sign-off)
+     - 0
+     - func +5.0 ps at FF, shift +4.6 ps at FF; 3.62% hold buffers
+     - 0
+     - 0 router violations; sign-off drc and lvs pass; drop 2.313% and 2.341%; starting utilization 52.57%; clk_core 336.0 ps at SS
+     - 126,729
+     - 17,562 (standard cells)
 
 Stage time and memory
 =====================
