@@ -80,6 +80,21 @@ The own checks on the same database::
    tree_bus_report: PASS
    RESET X CHECK PASS: 11056 output samples known over 300 clk_ring cycles after release
 
+The release run
+===============
+
+After ``make handoff``, with the checkout at ``b7c8aa5``, which commits the
+renewed ``runs/signoff.csv``, ``signoff run signoff/ssbm.toml -D
+stage_dir=build/ssbm/eco --release -j 12 --out build/signoff/release`` judged
+the same database beside a CI dry run in 66 minutes::
+
+   SIGNOFF PASS ssbm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock check compared the limits with the locked copy beside the
+checkout, and its record check (16 of 16 items) found every main figure
+within 2% of ``runs/signoff.csv``. The CI dry run beside it (``.ci/run`` in
+a clean clone of ``b7c8aa5`` with an empty HOME) passed in 2,422 s.
+
 Sign-off figures
 ================
 
